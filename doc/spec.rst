@@ -1,0 +1,397 @@
+Cornwallite-RRU specification
+=============================
+
+Cornwallite-RRU is the motion reuse and refinement unit of one H.264 encoder engine in a multipoint
+conferencing transcoder. The decoder side of the chip delivers the side information of every source
+macroblock (vector, partition, mode). The unit maps it into the composited conference layout and gives
+each output macroblock one decision. Most output macroblocks pass with their source vector scaled to
+the tile. Those on a tile seam, and those in scaled tiles whose source vectors disagree, are refined by
+a small search around the scaled vector.
+
+The block is one flat level, ``rru``, on ASAP7 at 1.0625 GHz (941 ps), with about 50,000 cells and
+seven SRAM macros as placed. The port-level behaviour, record layouts and register map are in the
+interface description (doc/interface.rst). This document gives the function, the timing of the
+pipeline, the clocks and resets, the floorplan and the sizes.
+
+Units and data flow
+-------------------
+
+.. code-block:: text
+
+   si_* --> intake --> vector and mode rings --> classifier --> scaler --> queue (32) --> decision --> dec_*
+                                                                        |                 ^    |
+                                                                        v                 |    v
+   req_* <------------------------------------------------------------ fetch          search  output rows
+   ref_* --> window buffer (2 windows) -----------------------------------------------> register file --> lanes
+   pix_* --> current-macroblock buffer (8 macroblocks) -------------------------------> lanes
+   ring_* <--> ring node <--> tables (layout banks, lambda, frame contexts)
+
+======================  ================================================================  =====================
+Unit (module)           Function                                                          Storage
+======================  ================================================================  =====================
+``rru_intake``          Takes side-information records, binds frame contexts, allocates   vector ring, mode
+                        ring rows and writes unscaled source vectors and modes.           rings (SRAM)
+``rru_classifier``      Walks the output frame in raster order, finds each macroblock's   none
+                        tile and co-located source, marks seam and disagreement, and
+                        releases ring rows.
+``rru_scaler``          Scales the co-located vector, rounds and clamps, in three stages.  none
+``rru_mb_queue``        Holds 32 classified macroblocks.                                  flops
+``rru_fetch``           Requests windows and pixels of refined macroblocks, and the       none
+                        flushes after a core reset.
+``rru_win_in``          Reference stream into the window buffer.                          one 64x256 SRAM
+``rru_pix_in``          Pixel stream into the current-macroblock buffer.                  one 64x256 SRAM
+``rru_refine_seq``      Runs the integer and half-pel searches over the lanes, adds the   none
+                        rate cost and keeps the best candidate.
+``rru_regfile``         Reference rows, 12 x 24 pixels, one read port a lane, two write    flops
+                        ports, write-through.
+``rru_interp``          Six-tap half-sample interpolator (b, h and j samples).            line buffer (flops)
+``rru_sad_lane``        16-pixel SAD lane with its accumulators (``LANES`` copies).        none
+``rru_decision``        Median predictor, decision records, output rows.                  two 256x128 SRAMs
+``rru_tables``          Layout banks, thresholds, lambda table, frame contexts.           flops
+``rru_ring_node``       Register-ring node and the crossing into the core clock domain.   flops
+======================  ================================================================  =====================
+
+SRAMs, clock gates and synchronizers are used only through ``rru_sram_256x128``, ``rru_sram_256x32``,
+``rru_sram_64x256``, ``rru_clock_gate``, ``rru_sync`` and ``rru_reset_sync``.
+
+The sizing parameter ``LANES`` (3 or 4) sets the number of SAD lanes and register-file read ports.
+Two lanes would take about 330 cycles for a refined macroblock, beyond the 260-cycle target, so the
+parameter never goes below 3.
+
+Numbers and conventions
+-----------------------
+
+Vectors are in quarter-pel units, two's complement. Level 4.1 limits them to -8192 to 8191
+horizontally (14 bits) and -2048 to 2047 vertically (12 bits). In full-pel units these are -2048 to
+2047 and -512 to 511. A vector outside these ranges is never produced.
+
+Macroblock coordinates are 8-bit column and row numbers. The output frame is at most 256 macroblocks
+wide and 256 high, and its area is limited by Level 4.1 (8,192 macroblocks), which the host respects.
+
+Scales are unsigned Q2.10 values. A tile's scale s lies from 0.5 (512) to 3.999 (4095), and its
+inverse r from 0.25 (256) to 2.0 (2048). The host loads both, and r is taken as given.
+
+Rounding half away from zero of a value p divided by 2^k is sign(p) * ((|p| + 2^(k-1)) >> k).
+
+Tiles and mapping
+-----------------
+
+A layout is a table of 16 tiles. Tile t has an enable bit, an output rectangle (x0, y0) to (x1, y1)
+inclusive, a scale s and inverse r, a ring base b (a multiple of 4), and a source size of
+``src_w`` by ``src_h`` macroblocks. Each bank also holds the output frame size (W by H) and the
+disagreement threshold T.
+
+For an output macroblock (X, Y) the unit finds:
+
+* The owner, the lowest-numbered enabled tile whose rectangle contains (X, Y). A macroblock with no
+  owner is background.
+* The seam mark. (X, Y) is in the seam band of tile u when it lies inside u's rectangle grown by one
+  macroblock on every side, and not inside the rectangle shrunk by one on every side. The macroblock
+  is a seam macroblock when it is in the band of any enabled tile, whichever tile owns it. Tile edges
+  on the frame border count like any other edge.
+* For an owned macroblock, the co-located source macroblock:
+  sx = min(((X - x0) * r) >> 10, src_w - 1) and sy = min(((Y - y0) * r) >> 10, src_h - 1).
+* The disagreement mark. When the owner's s is not 1.0 (1024), the group is the source macroblocks
+  (sx + i, sy + j) with i and j in {0, 1}, leaving out members beyond ``src_w - 1`` or ``src_h - 1``
+  and intra members. The macroblock disagrees when, over the group, the largest minus the smallest
+  unscaled horizontal component, or the same for the vertical component, exceeds T. A group with no
+  inter member does not disagree.
+
+A macroblock is refined when it is a seam macroblock or disagrees. All others pass.
+
+==========================  ===========================================  ==========================
+Kind                        Vector sent                                  Partition code
+==========================  ===========================================  ==========================
+owned, passed, inter        scaled co-located vector                     co-located source's
+owned, passed, intra        zero, with the intra flag                    co-located source's
+background, passed          zero, with the background flag               0 (16x16)
+refined                     search result                                0 (16x16)
+==========================  ===========================================  ==========================
+
+The scaled vector is v = round(mv * s / 1024), rounded half away from zero, then each component is
+clamped to the Level 4.1 range. An intra source has no vector and is scaled as zero. A refined owned
+macroblock searches around its scaled vector, and a refined background macroblock around zero.
+
+Search
+------
+
+The search centre c is v / 4 rounded half away from zero to full-pel, and clamped into the full-pel
+range (-2048 to 2047, -512 to 511).
+
+The 25 integer candidates are numbered k = 0 to 24. Candidate k has the offset dx = (k mod 5) - 2,
+dy = (k div 5) - 2 pel, and the vector 4 (c + d). The eight half-pel candidates, numbered 25 to 32,
+surround the best integer candidate's vector (bx, by) in raster order with the quarter-pel offsets
+(-2, -2), (0, -2), (2, -2), (-2, 0), (2, 0), (-2, 2), (0, 2), (2, 2). A candidate whose vector lies
+outside the Level 4.1 range is not evaluated. The centre candidate (k = 12) always is.
+
+The reference window of a refined macroblock at (X, Y) is 32 by 32 pixels whose top-left pixel lies at
+the reference picture position (16 X + c_x - 6, 16 Y + c_y - 6). The reference cache pads the picture
+edges, so the window is always complete. Window pixel W[row][col] gives the integer prediction of
+candidate k for block pixel (i, j) (row i, column j, 0 to 15) as W[6 + dy + i][6 + dx + j].
+
+Half-pel candidates use the H.264 luma half samples (ITU-T H.264, clause 8.4.2.2.1). For a sample
+half a pixel right of integer position (x, y):
+b1 = W[y][x-2] - 5 W[y][x-1] + 20 W[y][x] + 20 W[y][x+1] - 5 W[y][x+2] + W[y][x+3], and
+b = clip255((b1 + 16) >> 5). The vertical sample h is the same down a column. The centre sample j
+applies the filter vertically to six b1 values, j1 = b1[y-2] - 5 b1[y-1] + 20 b1[y] + 20 b1[y+1] -
+5 b1[y+2] + b1[y+3], and j = clip255((j1 + 512) >> 10). A candidate with quarter-pel offset -2 in a
+component uses the sample between the integer positions one to the left (or above) and at the base
+position. All taps stay inside the window, since the base position lies from 4 to 8 in both
+directions.
+
+The distortion is SAD = sum over the 16 x 16 block of |C[i][j] - P[i][j]|, where C is the current
+macroblock and P the prediction. The rate term uses the median predictor mvp (below) and the signed
+Exp-Golomb code length len(v) = 2 floor(log2(u + 1)) + 1, with u = 2v - 1 for v > 0 and u = -2v
+otherwise. The cost is
+
+   cost = min(SAD + lambda(QP) * (len(mv_x - mvp_x) + len(mv_y - mvp_y)), 262143)
+
+lambda is the 12-bit table entry bound to the frame. The best candidate has the lowest cost, and among
+equal costs the lowest number, so an integer candidate wins a tie against a half-pel one.
+
+Median predictor
+----------------
+
+Every output macroblock's predictor follows H.264 for a 16x16 partition with one reference picture
+(clause 8.4.1.3). The neighbours are the decisions already made in the same output frame: A = (X-1, Y),
+B = (X, Y-1), C = (X+1, Y-1), and D = (X-1, Y-1) in place of C when C lies outside the frame. A
+neighbour outside the frame is not available. A neighbour is taken as reference index 0 with its
+vector when it is available and its decision is not intra, and as reference index -1 with a zero
+vector otherwise.
+
+1. When B and C (after the substitution by D) are both outside the frame and A is available, mvp is
+   A's vector (zero when A is intra).
+2. Otherwise, when exactly one of A, B and C has reference index 0, mvp is its vector.
+3. Otherwise mvp is the component-wise median of the three vectors.
+
+Record order and the rings
+--------------------------
+
+The decoder sends every source row of every enabled tile, one frame after another, each frame led by
+a frame-start record. The records of one source row arrive together, from column 0 to ``src_w - 1``.
+Rows must arrive in the order in which output rows first need them: every row that output row Y reads
+comes before any row that only later output rows read, with tiles in table order. Each tile's own
+rows arrive in raster order.
+
+The vector ring holds four ring rows of 256 source columns, four columns to a 128-bit word. The mode
+ring holds the same rows, two columns to a 32-bit word, in two memories. A tile uses the columns
+b to b + 4 ceil(``src_w`` / 4) - 1 (its range). Tiles that share output rows must have disjoint ranges, and
+every range must end within column 255. Tiles stacked in one column may share a range.
+
+Ring row allocation follows these rules. Each tile of each frame keeps a ring offset, a count of rows
+received, a release point and a mask of the ring rows it holds.
+
+1. The first row of a tile waits until a pair of ring rows r and r + 1 (mod 4) is held by no other tile
+   whose range overlaps its own, in either frame. It takes the lowest-numbered such r as its offset.
+   A tile that follows another in the same range therefore continues its pool, and a tile whose range
+   only partly overlaps older ones waits until the classifier has passed them.
+2. Source row n of the tile is written to ring row (offset + n) mod 4. Before its first record is
+   taken, that ring row must be held by no tile whose range overlaps (the tile's own row n - 4
+   included). Until then ``si_ready`` stays low.
+3. A row that no output row reads is accepted and discarded without a ring row. These are the rows
+   beyond ((y1 - y0) * r >> 10) + 1, and rows below the tile's release point.
+4. Records of a tile that is not enabled in the frame's layout are accepted and discarded.
+5. Words are written whole. The intake collects four records (two for a mode word) and writes the
+   partly filled last word at the end of each source row.
+6. At the end of every output row Y the classifier releases, for each enabled tile with y0 <= Y <= y1,
+   the rows below ((Y + 1 - y0) * r) >> 10, and all of the tile's rows when Y = y1.
+
+The classifier waits before an owned macroblock until rows sy and, when it exists, sy + 1 of its tile
+have been received. With s at least 0.5 the next output row needs at most two new source rows, so
+four ring rows keep the intake one output row ahead.
+
+Frames and tables
+-----------------
+
+The tables hold two layout banks and the lambda table, in the core clock domain. The host writes a
+layout into one bank and commits it with a write to the commit register. A frame-start record binds
+the next of two frame contexts to the last committed bank and to lambda and QP at that moment. Every
+ring row state and queue entry carries its context bit, so each stage reads the layout, scales and
+lambda of its own frame. A context is in flight from the acceptance of its frame-start record until
+its last decision has been transferred on ``dec_*``. A frame-start record waits (``si_ready`` low)
+while the next context is still in flight.
+
+A write to a bank is refused when a frame in flight uses it, or when it is the last committed bank,
+because the next frame-start record may bind it at any moment. The host writes the other bank and
+retries once it is free. A lambda write takes effect for frame-start records accepted after it.
+
+A core reset keeps the table contents and clears the commit state and both contexts. Frame-start
+records that arrive before the next commit are discarded, with the records of their frame.
+
+Schedule
+--------
+
+A passed macroblock takes 4 cycles through the decision stage. The classifier runs ahead of the
+decision stage at up to one macroblock every two cycles, so the queue stays full behind refined
+macroblocks.
+
+A refined macroblock is searched in the order below (three lanes). The lanes step down the 16 block
+rows. In each step every lane evaluates one candidate row a cycle, and each candidate keeps its own
+accumulator. The window buffer feeds one new integer row to write port A of the register file in each
+step, and the interpolator writes the b, h and j rows of a step through port B.
+
+=================================================  ========
+Phase, 3 lanes                                     Cycles
+=================================================  ========
+integer search: 16 steps of 9 cycles               144
+lane pipeline drain, cost, 25 compares             32
+interpolator lead (seven integer rows)             9
+half-pel search: 16 steps of 3 cycles              48
+drain, 8 compares, decision record                 16
+total                                              249
+=================================================  ========
+
+With four lanes the total is about 217 cycles. The lane pipeline takes exactly six cycles from read
+address to accumulated row SAD: row-select decode into registered, replicated selects; the 12:1 row
+mux and write-through bypass; column select (offset 0 to 8) merged with the absolute differences; two
+adder-tree stages; accumulate. The cost sum and its saturation are registered before the compare. The
+compare with the held best, and the update of best cost, vector and number, take one cycle.
+
+Requests for a refined macroblock's window and pixels go out when the classifier marks it, within two
+window slots and eight pixel slots. The queue's 32 entries cover 128 cycles of passed macroblocks, so
+a refined macroblock that follows a long passed run still meets the 260-cycle figure while the
+reference cache and the pixel source answer within 64 cycles. That response time is an integration
+requirement.
+
+Clocks, resets and modes
+------------------------
+
+================  ===========  ==========================  ========================================
+Clock             Port         Period                      Domain
+================  ===========  ==========================  ========================================
+``core_clk``      core_clk     941 ps                      everything but the ring side of the node
+``ring_clk``      ring_clk     5.0 ns, asynchronous        ring side of the ring node
+shift             both ports   10 ns                       scan shift (mode ``shift``)
+================  ===========  ==========================  ========================================
+
+The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high).
+
+Each reset pin is asserted asynchronously and released through ``rru_reset_sync`` in its own domain.
+Two synchronizer flops with asynchronous clear are followed by two plain flops, and the second plain
+flop drives every synchronous reset of the domain. Assertion therefore reaches the logic and the ports
+on a clock edge, and a neighbour that is not in reset never sees an output change inside its setup
+window. No other flop has an asynchronous reset, because no ASAP7 scan flop has one. In ``test_mode``
+the reset pin drives the domain reset directly, so scan capture controls it.
+
+The domain reset reaches the flops from the third rising edge after the pin falls, and the last edge
+that still resets them is the fourth rising edge after the pin rises. Every ready and valid output of
+the domain is low from the third rising edge after the pin falls until the fifth rising edge after it
+rises, so no port accepts or offers a transfer while the logic behind it is in reset. An access
+offered in the first cycle after the pin rises waits for ready, and transfers no earlier than the
+sixth rising edge.
+
+==========================  ===============================  =======================================
+Reset                       Minimum length                   Reason
+==========================  ===============================  =======================================
+``core_rst_n`` low          24 ``core_clk`` cycles           reset chain (4 cycles) and three
+                                                             ``ring_clk`` cycles for the ring node to
+                                                             see the core reset
+``ring_rst_n`` low          8 ``ring_clk`` cycles            reset chain (4 cycles) and the crossing
+                                                             request falling in the core domain
+==========================  ===============================  =======================================
+
+Both clocks must run while either reset is asserted.
+
+A core reset alone empties every core pipeline, the queue, the buffers and both frame contexts. The
+table contents survive and the commit state is cleared. After the reset the unit sends one flush
+request for the window stream and then one for the pixel stream. A source accepts a flush only once
+every earlier answer has been transferred, and the unit drops every beat of a stream until its flush
+has been accepted. It sends no other request until both have been. The side-information link drops
+records until a frame-start record that finds a committed bank. A ring access that reaches the node
+while the core is in reset, or whose crossing meets a core reset, returns the status ``core reset``.
+Whether a write that met a core reset took effect is undefined, and the host repeats it.
+
+A ring reset alone clears the ring pipeline, so frames inside the node are lost and ``ring_out_valid``
+is low during the reset. An access whose crossing meets a ring reset may or may not have been
+performed. The core keeps running, and the crossing handshake returns to idle on its own, because
+the core side acknowledges only a request that it first saw low.
+
+The ring crossing uses four-phase levels. The request level crosses through ``rru_sync`` with the
+address, write data and operation held stable (qualified). The acknowledge level returns the same way
+with the status and read data held. The node delays every frame by exactly 12 ring cycles, which
+covers one crossing and its return, and writes the status and read data into the same frame. An
+access that arrives while the previous crossing has not returned to idle gets the status ``busy`` and
+is not performed. Accesses to one node spaced by 16 ring cycles or more are never busy.
+
+Scan replaces every flop except those of the reset synchronizers with an SDFH scan flop. There are
+16 core chains of at most 900 flops and one ``ring_clk`` chain, stitched by placement after the first
+global placement, with ``scan_en`` buffered as a tree. No chain ends on a synchronizer's first stage.
+Clock gates are ICG cells behind ``rru_clock_gate``, with their test enable on ``scan_en``. They gate
+the lanes, the interpolator, each register-file row and each table entry.
+
+Register file
+-------------
+
+The register file holds 12 rows of 24 pixels in flops, with no latch and no macro. Rows 0 to 5 belong
+to write port A (window rows) and rows 6 to 11 to write port B (interpolated rows). Each row is clocked
+only when its port writes it, so its flops take the port's data with no mux. Six rows a port cover
+both searches: five live integer rows and the one being written, then the b row, two h rows and two j
+rows of a step and the one being written. A read of a row in the cycle it is written returns the new
+data. Each lane has one read port, with a row number (0 to 11) and a column offset (0 to 8) that
+selects 16 of the 24 pixels.
+
+The register-file paths form the timing path group ``regfile`` and must close with the rest.
+
+Floorplan
+---------
+
+The outline is an L in a 1.6:1 bounding box. The northeast corner, 40% of the width and 50% of the
+height, is held by the reference cache's SRAM column and holds no rows, cells, pins or wires of this
+block. With 7,000 to 8,000 um2 of standard cells and 8,028 um2 of macros, 50% utilization of the L
+gives a box of about 250 x 156 um, with the notch above y = 78 and east of x = 150. Utilization is
+standard cells plus macros over the L's core area. The outline is fixed from the scan netlist at RTL
+freeze.
+
+=======================  ==================================================================
+Region                   Contents
+=======================  ==================================================================
+lower band, east         window buffer under the notch's lower edge, pins facing west;
+                         reference stream registers along both inner edges; interpolator
+around the elbow         register file, the lanes south-west of it in a placement guide, the
+                         current-macroblock buffer west of the lanes with pins facing them
+upper arm and west       the vector ring, mode rings and output rows in facing pairs with
+                         logic channels between them; intake, classifier, tables
+south centre             decision unit, output-row logic, decision and ring pins
+=======================  ==================================================================
+
+The 84 um memories fit only west of the notch, where the full height is free. Macros are placed R0 or
+MY, so their M4 pins meet horizontal tracks. Pins use M4 and M6 on vertical edges and M5 and M7 on
+horizontal ones. Signals route on M1 to M7. The grid has M1 and M2 followpins, stacked vias to M8 and
+M9 straps, and macro grids that join the SRAMs' M4 supply pins. The supplies leave as M9 block pins.
+Static IR drop is held to 3% per rail with each SRAM counted at 3 mW.
+
+The core clock tree aims at about 300 ps insertion and 40 ps skew at SS. The SRAMs' clock pins hang on
+the register tree, and the port registers stay within 47 ps of the mean arrival.
+
+Timing budget
+-------------
+
+After 28 ps of setup uncertainty, setup (22 ps), clock-to-output (66 ps), 40 ps of skew and 5% derates
+on clock and data, a register-to-register path has about 730 ps for logic and wire at SS. The port
+registers may sit 47 ps from the mean clock arrival. An input therefore leaves about 520 ps
+(reference), 430 ps (side information) and 360 ps (pixels) for its buffer and wire, and its first flop
+sits near its pin. The deepest paths are the register-file read (split into decode and mux stages),
+the tile lookup (48 rectangle tests and a priority encode) and the scaler (three stages). The tile
+lookup and the intake may take more stages, since they have only a throughput budget, but the lane
+pipeline may not. The SRAMs have typical-only timing, so their paths carry a 10% derate, and figures
+that rest on them are estimates.
+
+Size
+----
+
+==================================================  ================
+Part                                                Cells, 3 lanes
+==================================================  ================
+register file (2,304 flops, three read muxes)       7,000
+lanes (three)                                       7,500
+interpolator                                        7,000
+tables (two layout banks, lambda)                   5,000
+intake, classifier, scaler, queue, fetch            9,000
+decision, output rows                               3,500
+stream and buffer control, ring node, resets        3,000
+clock tree, repair and hold buffers                 8,000
+total as placed                                     50,000
+==================================================  ================
+
+The count is taken at the first synthesis, and ``LANES`` is then set to 3 or 4, whichever comes
+nearer 50,000 cells as placed.
