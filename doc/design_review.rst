@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it, working concrete
+cases through it. The table keeps each finding that held, the fix now in the specification, and the
+bench run or flow run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A core reset lands while the cache is part-way through a window and a second window is
+       requested. After the reset the unit counts no window outstanding and takes the stale beats
+       into slot 0, so every later window is out of step. The pixel stream fails alike.
+     - serious
+     - After a core reset the unit sends one flush request for each stream. A source accepts it only
+       once its earlier answers have been transferred, and the unit drops every beat until then.
+     - bench run ``core_reset``
+   * - 2
+     - Tile 0 is an inset over a full-frame tile 1, both at s = 1. Macroblocks of tile 1 beside the
+       inset's edge, and background beside any tile, pass with vectors that point into the other
+       picture.
+     - serious
+     - A seam macroblock is any within one macroblock of any tile's edge, on either side, whichever
+       tile owns it. Background in a band is searched around zero.
+     - bench run ``layouts``
+   * - 3
+     - The vectors were scaled before the ring, so the disagreement test compared scaled values.
+       At s = 0.5 and T = 8, source components 0 and 12 become 0 and 6 and pass. At s = 3.0, 200 and
+       320 pel clamp to one value.
+     - serious
+     - The rings hold unscaled vectors, the test uses them, and the scaler scales only the
+       co-located vector of each output macroblock.
+     - bench run ``layouts`` (T at s = 0.5, 1.5 and 3.0)
+   * - 4
+     - The intake reads frame N+1's start record (new QP, bank swap) while about 62,000 cycles of
+       frame N are still queued. One QP register and one active bank would cost and map the rest of
+       frame N with frame N+1's values.
+     - serious
+     - Two frame contexts. A frame-start record binds the next one to the committed bank and to
+       lambda and QP read then. Ring state and queue entries carry the context bit. Writes to a bank
+       in use are refused.
+     - bench run ``frames``
+   * - 5
+     - The ring has no ready, and a crossing takes about seven ring cycles. In a lambda load sent one
+       frame a cycle, frames 2 to 7 reach a busy node and are lost or pass without status.
+     - serious
+     - Every frame is delayed by a fixed 12 ring cycles and returns with its status and read data.
+       An access during another crossing gets busy and is not performed.
+     - bench run ``ring``
+   * - 6
+     - A 2x2 grid of 720p participants at s = 0.75 needs 320 ring columns, so the lower tiles share
+       the upper tiles' columns. The lower tile's first rows overwrite ring rows that the upper
+       tile's last output rows still read.
+     - serious
+     - The four ring rows of a range are a pool. A tile's first row takes a free pair of ring rows,
+       and the classifier adds the tile's recorded offset.
+     - bench run ``layouts``
+   * - 7
+     - In a row of R R, 56 passed, R R, the third refined macroblock enters a 16-entry queue only 60
+       cycles before its turn. With a cache latency above about 38 cycles its decision comes more
+       than 260 cycles after the previous one.
+     - serious
+     - The queue holds 32 entries, requests leave at classification, and an answer within 64 cycles
+       is an integration requirement.
+     - bench run ``workload`` (figure ``refined_mb_cycles``)
+   * - 8
+     - The interpolator needs seven integer rows before its first output row, not six.
+     - minor
+     - The lead is 9 cycles, and a refined macroblock takes about 249 cycles with three lanes.
+     - bench run ``workload`` (figure ``refined_mb_cycles``)
+   * - 9
+     - With about 2,000 hold buffers on the SRAM inputs and 3,600 for scan shift, a placed count
+       above 51,750 would pick two lanes by a nearest-count rule. Two lanes can never meet 260
+       cycles.
+     - serious
+     - ``LANES`` is 3 or 4, whichever comes nearer 50,000 cells as placed, and the size table counts
+       the hold buffers.
+     - first synthesis and placement (cell counts in the README)
+   * - 10
+     - The lane pipeline used all six stages, so adding a stage to a slow register-file read would
+       break the six-cycle limit.
+     - serious
+     - The read is split into decode and mux stages from the start, and the column select is merged
+       with the absolute differences. No stage may be added.
+     - placed timing of the ``regfile`` group; bench assertion of the six-cycle latency
+   * - 11
+     - The register-to-register budget left out skew and most of the derate, and the pixel input
+       has about 360 ps, not 443. A 14 x 12 multiply with rounding and clamp does not fit one cycle.
+     - minor
+     - Budgets restated in the specification. The scaler has three stages.
+     - placed timing at SS
+   * - 12
+     - With two write ports able to write any row, a gated row still needs a 2:1 select on each flop,
+       so the claimed saving was not there.
+     - minor
+     - Rows 0 to 5 belong to port A and rows 6 to 11 to port B. Each row takes its port's data with
+       no mux.
+     - bench assertion that each port writes only its rows; cell count of the file
+
+Second review
+-------------
+
+These cases were found by reading the plan and the requirements a second time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - A second core reset arrives before the first flush is answered. The stream returns the first
+       flush's mark, the stale window, the second mark and the new window. Stopping at the first
+       mark takes the stale window, whose address matches.
+     - serious
+     - A flush is a request that the source accepts only once every earlier answer has been
+       transferred. The unit drops beats until that acceptance and sends no other request before
+       it. No beat carries a mark.
+     - bench run ``core_reset`` (second reset before the flush is answered)
+   * - 14
+     - The host commits bank 1 and then starts loading bank 1 again for the next change. The next
+       frame-start record binds bank 1 with five new tiles and eleven old ones.
+     - serious
+     - A write to the last committed bank is refused, as is a write to a bank in use.
+     - bench run ``frames``
+   * - 15
+     - Two tiles 22 macroblocks wide stand side by side with ring bases 0 and 22. Whole-word writes
+       of the second tile destroy the first tile's columns 20 and 21.
+     - serious
+     - Ring bases are multiples of 4, a range takes whole words, and the partly filled last word of
+       each source row is written at the row's end.
+     - bench run ``layouts``
+   * - 16
+     - A new frame's tile has a range that partly overlaps two older tiles. Continuing either pool
+       overwrites the other tile's live ring row.
+     - serious
+     - A tile's first row waits for a pair of ring rows that no overlapping tile holds, in either
+       frame, and every later row waits until its ring row is free in every overlapping tile.
+     - bench run ``layouts``
+   * - 17
+     - The reset synchronizer's asynchronous clear reaches the data input of synchronous-reset flops
+       that drive ``req_valid`` or ``dec_valid``. A neighbour that is not in reset can see a
+       metastable or late change.
+     - serious
+     - Two plain flops follow each reset synchronizer, and the second drives every synchronous
+       reset. The minimum reset lengths include them.
+     - bench assertion on the reset timing of every valid and ready output; sign-off crossings
+       check of the reset chains
+   * - 18
+     - A 2x2 grid at s = 0.5 leaves source row 44 unread. If it takes a ring row, that row is never
+       freed and the intake hangs on the next tile.
+     - serious
+     - The decoder sends every source row, and the intake accepts and discards rows that no output
+       row reads, without a ring row.
+     - bench run ``layouts``
