@@ -12,7 +12,6 @@ import rru_model as m  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-FILES = ("ring.hex", "si.hex", "req.hex", "win.hex", "pix.hex", "dec.hex")
 
 
 # Deterministic noise
@@ -200,8 +199,8 @@ class Segment:
         self.write(m.REG_COMMIT, number, wait)
 
     # side information
-    def record(self, word, wait_ring=None):
-        self.si.append((len(self.ring_ops) if wait_ring is None else wait_ring, word))
+    def record(self, word):
+        self.si.append((len(self.ring_ops), word))
 
     def frame(self, bank, qp, vectors, picture, extra=None, start_spare=0):
         """Append one frame; vectors(tile, sx, sy) gives the SourceRecord fields of a source macroblock."""
@@ -254,7 +253,7 @@ def pixel_line(row):
 
 # Source fields
 
-def smooth_vectors(seed, base, spread=6, intra=(), jumps=None, parts=True):
+def smooth_vectors(seed, base, spread=6, intra=(), jumps=None):
     """Vector field per tile: base vector plus a gentle slope and jitter, with chosen intra and jumps."""
 
     def vectors(number, sx, sy):
@@ -265,7 +264,7 @@ def smooth_vectors(seed, base, spread=6, intra=(), jumps=None, parts=True):
             jump_x, jump_y = jumps[(number, sx, sy)]
             mv_x, mv_y = mv_x + jump_x, mv_y + jump_y
         fields = {"mv_x": mv_x, "mv_y": mv_y, "mode": mix(seed, 12, number, sx, sy) & 0xFFFF,
-                  "part": mix(seed, 13, number, sx, sy) % 4 if parts else 0}
+                  "part": mix(seed, 13, number, sx, sy) % 4}
         if (number, sx, sy) in intra:
             # keep junk in the vector fields, which an intra record must not use
             fields.update(intra=1, mv_x=-77, mv_y=55)
@@ -290,7 +289,167 @@ def basic_s0():
     return seg
 
 
-SEGMENTS = [basic_s0]
+def workload_s0():
+    seg = Segment("workload", "s0")
+    bank = layout(16, 8, 32,
+                  tile(10, 3, 11, 4, base=0),
+                  tile(0, 0, 15, 7, base=4))
+    seg.write_bank(0, bank)
+    seg.write_lambdas(lambda_table())
+    seg.commit(0)
+    for number, seed in enumerate((201, 202)):
+        vectors = smooth_vectors(seed, {0: (-40 + 12 * number, 26), 1: (14, -10 + 6 * number)},
+                                 intra={(1, 6, 2 + number)})
+        seg.frame(bank, 28, vectors, MovingPicture(2001 + number, 16, 8))
+    return seg
+
+
+def frames_s0():
+    seg = Segment("frames", "s0")
+    bank_a = layout(8, 5, 20,
+                    tile(0, 0, 7, 4, scale=768, base=0))
+    bank_b = layout(8, 5, 12,
+                    None,
+                    tile(0, 0, 4, 4, scale=2048, base=8))
+    lambdas = lambda_table()
+    seg.write_bank(0, bank_a)
+    seg.write_lambdas(lambdas)
+    seg.commit(0)
+    first_a = seg.frame(bank_a, 26, smooth_vectors(301, (30, 14), jumps={(0, 4, 2): (0, 26)}),
+                        MovingPicture(3001, 8, 5))
+
+    # write and commit bank 1 while frame A runs
+    mid_a = first_a + 6
+    seg.write_bank(1, bank_b, wait=mid_a)
+    seg.read(0x205, wait=mid_a, spare=0x5A5)
+    seg.read(0x103, wait=mid_a)
+    seg.commit(1, wait=mid_a)
+    first_b = seg.frame(bank_b, 40, smooth_vectors(302, (-60, 8), intra={(1, 1, 0)}),
+                        MovingPicture(3002, 8, 5))
+
+    # refused bank write and a lambda change during frame B
+    mid_b = first_b + 4
+    seg.write(m.BANK_BASE[1] + m.BANK_THRESHOLD, 99, wait=mid_b)
+    seg.write(m.REG_LAMBDA + 40, 4 * lambdas[40] + 7, wait=mid_b)
+    seg.frame(bank_b, 40, smooth_vectors(303, (-52, 4)), MovingPicture(3003, 8, 5))
+    return seg
+
+
+def ties_s0():
+    seg = Segment("ties", "s0")
+    bank = layout(8, 8, 16383,
+                  tile(4, 4, 4, 4, base=4),
+                  tile(0, 0, 7, 7, scale=4095, inverse=256, base=0, src_w=2, src_h=2))
+    lambdas = lambda_table()
+    lambdas[20] = 0
+    lambdas[51] = 4095
+    seg.write_bank(0, bank)
+    seg.write_lambdas(lambdas)
+    seg.commit(0)
+    signs = {(0, 0, 0): (100, -60), (1, 0, 0): (3000, 1000), (1, 1, 0): (-2100, 1200),
+             (1, 0, 1): (2600, -900), (1, 1, 1): (-3000, -1000)}
+    diagonal = {(0, 0, 0): (-8000, -2000), (1, 0, 0): (3000, 1000), (1, 1, 0): (2100, 1200),
+                (1, 0, 1): (2600, 900), (1, 1, 1): (-3000, -1000)}
+
+    def vectors(sources):
+        def fields(number, sx, sy):
+            mv_x, mv_y = sources[(number, sx, sy)]
+            return {"mv_x": mv_x, "mv_y": mv_y, "mode": 0x1000 * (sx + 2 * sy) + 0x21 + number,
+                    "part": sx + 2 * sy}
+        return fields
+
+    # zero lambda first, so the lowest valid number wins on every flat block
+    seg.frame(bank, 20, vectors(signs), FlatPicture(90, lambda x, y: 90 + pick(-30, 30, 401, x, y)))
+
+    # the frame start asks for QP 63, which is taken as 51 with the saturating lambda
+    seg.frame(bank, 63, vectors(diagonal),
+              FlatPicture(0, lambda x, y: 255 if (x + y) % 3 else pick(0, 255, 402, x, y)))
+    return seg
+
+
+def layouts_s0():
+    seg = Segment("layouts", "s0")
+    threshold = 24
+    grid = [tile(0, 0, 1, 1, scale=768, base=0, src_w=3, src_h=3),
+            tile(2, 0, 3, 1, scale=768, base=4, src_w=3, src_h=3),
+            tile(0, 2, 1, 3, scale=768, base=0, src_w=3, src_h=3),
+            tile(2, 2, 3, 3, scale=768, base=4, src_w=3, src_h=3)]
+    halves = tile(4, 0, 7, 2, scale=512, base=8)
+    three_halves = tile(8, 0, 10, 2, scale=1536, base=16, src_w=2, src_h=4)
+    triple = tile(4, 3, 10, 5, scale=3072, base=20, src_w=3, src_h=2)
+    unused = tile(0, 4, 3, 5, scale=2048, base=8, src_w=3, src_h=2, enable=0)
+    bank_grid = layout(11, 6, threshold, *grid, halves, three_halves, triple, None, unused)
+    bank_inset = layout(8, 4, 16,
+                        tile(3, 1, 4, 2, scale=1536, base=0, src_w=2, src_h=2),
+                        tile(0, 0, 7, 3, base=4))
+    seg.write_bank(0, bank_grid)
+    seg.write_bank(1, bank_inset)
+    seg.write_lambdas(lambda_table())
+    seg.commit(0)
+
+    # source groups of the scaled tiles just at and just above the threshold
+    at, above = threshold, threshold + 1
+    offsets = {(4, 1, 1): (at, 0), (4, 3, 1): (above, 0), (4, 4, 1): (0, at), (4, 6, 1): (0, above),
+               (4, 1, 3): (0, -above), (4, 2, 3): (at, 0), (4, 5, 3): (-at, 0), (4, 6, 3): (-above, 0),
+               (4, 1, 4): (at, 0), (4, 3, 4): (above, 0), (4, 5, 4): (0, -at),
+               (5, 0, 1): (0, at), (5, 1, 1): (0, at), (5, 0, 2): (0, 2 * at + 1), (5, 1, 2): (0, 2 * at),
+               (6, 0, 0): (-1, 0), (6, 1, 1): (at, 0), (6, 2, 1): (at, 0)}
+    intra = {(4, 3, 2), (4, 4, 2), (4, 6, 4), (0, 1, 1)}
+    field = smooth_vectors(501, {0: (20, 8), 1: (-16, 12), 2: (24, -10), 3: (-8, -18)}, spread=3)
+
+    def vectors(number, sx, sy):
+        if number < 4:
+            fields = field(number, sx, sy)
+        else:
+            dx, dy = offsets.get((number, sx, sy), (0, 0))
+            fields = {"mv_x": 90 + dx - 8 * number, "mv_y": -20 + dy + 4 * number, "part": (sx + sy) % 4,
+                      "mode": mix(502, number, sx, sy) & 0xFFFF}
+        if (number, sx, sy) in intra:
+            fields.update(intra=1, mv_x=-900, mv_y=700)
+        if (sx + sy + number) % 5 == 0:
+            fields["spare"] = mix(503, number, sx, sy) >> 3
+        return fields
+
+    def extra(number, row):
+        # ignored record types and a disabled tile's row between two source rows
+        if (number, row) == (4, 2):
+            return [0x5A5A_0000_0000_0000_0000_0000_0000_0002, 0x0123_4567_89AB_CDEF_0000_0000_0000_000F] + [
+                m.SourceRecord(8, sx, 0, mv_x=5, mv_y=5, mode=0xBEEF).encode() for sx in range(3)]
+        return []
+
+    first = seg.frame(bank_grid, 33, vectors, MovingPicture(5001, 11, 6), extra=extra, start_spare=0xC0FFEE)
+    seg.commit(1, wait=first + 1)
+    inset = smooth_vectors(504, {0: (-70, 30), 1: (12, -6)}, jumps={(0, 1, 1): (0, 17)})
+    seg.frame(bank_inset, 33, inset, MovingPicture(5002, 8, 4))
+    return seg
+
+
+def reset_bank():
+    return layout(8, 6, 20,
+                  tile(0, 0, 3, 5, base=0),
+                  tile(4, 0, 7, 5, scale=1280, base=4))
+
+
+def reset_pre():
+    seg = Segment("reset", "pre")
+    seg.write_bank(0, reset_bank())
+    seg.write_lambdas(lambda_table())
+    seg.commit(0)
+    seg.frame(reset_bank(), 32, smooth_vectors(601, {0: (-10, 40), 1: (26, 6)}, intra={(1, 1, 2)}),
+              MovingPicture(6001, 8, 6))
+    return seg
+
+
+def reset_post(tables):
+    seg = Segment("reset", "post", tables=tables)
+    seg.commit(0)
+    seg.read(m.REG_STATUS)
+    seg.read(m.BANK_BASE[0] + 4 + 1)
+    seg.frame(reset_bank(), 34, smooth_vectors(602, {0: (14, -22), 1: (-30, 18)}), MovingPicture(6002, 8, 6))
+    return seg
+
+
+SEGMENTS = [basic_s0, workload_s0, frames_s0, ties_s0, layouts_s0, reset_pre, reset_post]
 
 
 # Files
@@ -331,12 +490,14 @@ def main():
     scratch = tempfile.TemporaryDirectory(prefix="rru_cases_") if args.check else None
     root = scratch.name if scratch else CASES
     written = []
+    tables = None
     for build in SEGMENTS:
-        seg = build()
+        seg = build(tables) if build is reset_post else build()
         name = f"{seg.case}/{seg.name}"
+        seg.run()
+        tables = seg.tables_after
         if args.only and args.only not in name:
             continue
-        seg.run()
         write_segment(seg, root)
         written.append(name)
         print(seg.summary(), flush=True)

@@ -206,5 +206,50 @@ class Registers(unittest.TestCase):
         self.assertEqual(self.tables.access(m.OP_READ, m.REG_COMMIT, 0), (m.ST_OK, 0))
 
 
+class Segments(unittest.TestCase):
+    """Record order and timing checks of a two-by-two frame."""
+
+    class Pictures:
+        def window(self, frame, mb_x, mb_y, origin_x, origin_y):
+            return flat_window(40)
+
+        def current(self, frame, mb_x, mb_y, centre_x, centre_y):
+            return [[44] * 16 for _ in range(16)]
+
+    def setUp(self):
+        bank = m.Bank(width=2, height=2, threshold=8)
+        bank.tiles[0] = m.Tile(1, 0, 0, 1, 1, 1024, 1024, 0, 2, 2)
+        self.ring = [(0, m.ring_frame(m.OP_WRITE, addr, value))
+                     for addr, value in bank.registers(0x100) + bank.registers(0x200)]
+        self.ring += [(0, m.ring_frame(m.OP_WRITE, m.REG_LAMBDA + qp, 3)) for qp in range(52)]
+        self.ring.append((0, m.ring_frame(m.OP_WRITE, m.REG_COMMIT, 0)))
+        self.rows = [[m.SourceRecord(0, x, y, mv_x=4 * x, mv_y=-4 * y).encode() for x in range(2)]
+                     for y in range(2)]
+
+    def run_segment(self, rows, ring=None):
+        ring = ring or self.ring
+        records = [m.frame_start_record(30)] + [word for row in rows for word in row]
+        return m.run_segment(m.Tables(), ring, [(len(self.ring), word) for word in records], self.Pictures())[0]
+
+    def test_frame(self):
+        result = self.run_segment(self.rows)
+        self.assertEqual(len(result.decisions), 4)
+        self.assertEqual(result.requests[:2], [m.request_word(m.REQ_FLUSH_WIN), m.request_word(m.REQ_FLUSH_PIX)])
+        self.assertEqual(result.decisions[-1].frame_end, 1)
+
+    def test_rows_out_of_order(self):
+        with self.assertRaises(m.ModelError):
+            self.run_segment(self.rows[::-1])
+
+    def test_row_interleaved(self):
+        with self.assertRaises(m.ModelError):
+            self.run_segment([[self.rows[0][0], self.rows[1][0], self.rows[0][1], self.rows[1][1]]])
+
+    def test_commit_racing_a_frame_start(self):
+        ring = self.ring + [(0, m.ring_frame(m.OP_WRITE, m.REG_COMMIT, 1))]
+        with self.assertRaises(m.ModelError):
+            self.run_segment(self.rows, ring)
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)
