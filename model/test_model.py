@@ -115,9 +115,6 @@ class CodeLengths(unittest.TestCase):
 
 
 class Median(unittest.TestCase):
-    def frame(self, entries):
-        return {(x, y): value for (x, y), value in entries.items()}
-
     def test_first_macroblock(self):
         self.assertEqual(m.median_predictor({}, 0, 0, 4, 3), (0, 0))
 
