@@ -1,0 +1,104 @@
+# Synthesis, simulation and equivalence recipes
+
+LANES ?= 3
+TOOL_THREADS ?= 4
+
+design_list = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
+RTL_FILES := $(call design_list,d['files'])
+MACROS := $(call design_list,d['macros'])
+BENCH_TOP := $(call design_list,[d['bench']['top']])
+BENCH_FILES := $(call design_list,d['bench']['files'])
+MACRO_MODELS := $(foreach macro,$(MACROS),rtl/models/$(macro).sv)
+
+# slow corner, every Vt, macros last
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7)/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(ASAP7_LIB)/$(macro).lib)
+SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(ASAP7)/lef/$(macro).lef)
+
+# synthesis
+SYNTH_DIR := build/rru/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/rru.v
+SYNTH_SDC := constraints/rru_func.sdc
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+
+# Stamp the inputs by content, so that a checkout or a touch alone does not rebuild.
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ echo "LANES=$(LANES)"; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synth: rru with LANES=$(LANES)"
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
+	gatesyn tools/synth.tcl files $(SYNTH_DIR)/files.txt libs "$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  lefs "$(SYNTH_LEFS)" sdc $(SYNTH_SDC) lanes $(LANES) out $@ reports $(SYNTH_DIR)/reports \
+	  stages $(SYNTH_DIR)/stages threads $(TOOL_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "\[FLOW-040\]" $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# Count cells by unit in a build that keeps every module.
+synth-counts:
+	@mkdir -p $(SYNTH_DIR)/counts
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/counts/files.txt
+	gatesyn tools/synth.tcl files $(SYNTH_DIR)/counts/files.txt libs "$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  lefs "$(SYNTH_LEFS)" sdc $(SYNTH_SDC) lanes $(LANES) out $(SYNTH_DIR)/counts/rru_kept.v \
+	  reports $(SYNTH_DIR)/counts stages $(SYNTH_DIR)/counts/stages threads $(TOOL_THREADS) \
+	  hierarchy keep > $(SYNTH_DIR)/counts/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/counts/synth.log; exit 1; }
+	python3 tools/unit_counts.py $(SYNTH_DIR)/counts/cells.txt rru | tee $(SYNTH_DIR)/counts/units.txt
+
+# simulation
+SIM_DIR := build/rru/sim
+SIM_CELLS := $(SIM_DIR)/cells.v
+PLUSARGS ?= +test=workload
+PERIOD_NS ?= 0.941
+KIT_MODELS := $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+# The kit models the RVT cells only. Give the LVT and SLVT names a run-time copy, with the shared primitives once.
+$(SIM_CELLS): $(KIT_MODELS)
+	@mkdir -p $(@D)
+	cat $(KIT_MODELS) > $@
+	for vt in L SL; do \
+	  awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $(KIT_MODELS) \
+	    | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" >> $@; \
+	done
+
+sim: $(SIM_CELLS)
+	@echo "sim: $(BENCH_TOP) on the RTL, $(PLUSARGS)"
+	poppy sim --timescale 1ns/1ps $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) -v $(SIM_CELLS) \
+	  --top $(BENCH_TOP) $(PLUSARGS) +period_ns=$(PERIOD_NS)
+
+sim-synth: $(SIM_CELLS) $(SYNTH_NETLIST)
+	@echo "sim: $(BENCH_TOP) on $(SYNTH_NETLIST), $(PLUSARGS)"
+	poppy sim --timescale 1ns/1ps -nospecify rtl/rru_pkg.sv $(SYNTH_NETLIST) $(MACRO_MODELS) $(BENCH_FILES) \
+	  -v $(SIM_CELLS) --top $(BENCH_TOP) $(PLUSARGS) +period_ns=$(PERIOD_NS)
+
+# equivalence of the layout netlist with the RTL
+EQ_NETLIST ?= build/rru/place/rru_placed.v
+EQ_DIR := build/rru/eqcheck
+
+eqcheck: $(SYNTH_NETLIST)
+	@echo "eqcheck: $(EQ_NETLIST) against the RTL, scan held off"
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/ref
+	gatesyn ref --top rru -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	  --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/rru_ref.v $(RTL_FILES) \
+	  > $(EQ_DIR)/ref/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref/ref.log; exit 1; }
+	python3 tools/eqcheck_job.py --netlist $(EQ_NETLIST) --reference $(EQ_DIR)/ref/rru_ref.v \
+	  --findings $(EQ_DIR)/ref/findings.txt \
+	  --stages $(SYNTH_DIR)/stages --out $(EQ_DIR) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	  --remove-port scan_out --hold scan_en=0 --hold test_mode=0 --threads $(TOOL_THREADS)
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; test $$status -eq 0 || { echo "eqcheck: exit $$status, not proved"; exit 1; }
+
+.PHONY: synth synth-counts sim sim-synth eqcheck FORCE
