@@ -39,7 +39,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: rru with LANES=$(LANES)"
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
-	gatesyn tools/synth.tcl files $(SYNTH_DIR)/files.txt libs "$(SLOW_LIBS) $(MACRO_LIBS)" \
+	@gatesyn tools/synth.tcl files $(SYNTH_DIR)/files.txt libs "$(SLOW_LIBS) $(MACRO_LIBS)" \
 	  lefs "$(SYNTH_LEFS)" sdc $(SYNTH_SDC) lanes $(LANES) out $@ reports $(SYNTH_DIR)/reports \
 	  stages $(SYNTH_DIR)/stages threads $(TOOL_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -49,13 +49,14 @@ synth: $(SYNTH_NETLIST)
 
 # Count cells by unit in a build that keeps every module.
 synth-counts:
+	@echo "synth-counts: rru with LANES=$(LANES), every module kept"
 	@mkdir -p $(SYNTH_DIR)/counts
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/counts/files.txt
-	gatesyn tools/synth.tcl files $(SYNTH_DIR)/counts/files.txt libs "$(SLOW_LIBS) $(MACRO_LIBS)" \
+	@gatesyn tools/synth.tcl files $(SYNTH_DIR)/counts/files.txt libs "$(SLOW_LIBS) $(MACRO_LIBS)" \
 	  lefs "$(SYNTH_LEFS)" sdc $(SYNTH_SDC) lanes $(LANES) out $(SYNTH_DIR)/counts/rru_kept.v \
 	  reports $(SYNTH_DIR)/counts stages $(SYNTH_DIR)/counts/stages threads $(TOOL_THREADS) \
 	  hierarchy keep > $(SYNTH_DIR)/counts/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/counts/synth.log; exit 1; }
-	python3 tools/unit_counts.py $(SYNTH_DIR)/counts/cells.txt rru | tee $(SYNTH_DIR)/counts/units.txt
+	@python3 tools/unit_counts.py $(SYNTH_DIR)/counts/cells.txt rru | tee $(SYNTH_DIR)/counts/units.txt
 
 # simulation
 SIM_DIR := build/rru/sim
@@ -67,8 +68,9 @@ KIT_MODELS := $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 # The kit models the RVT cells only. Give the LVT and SLVT names a run-time copy, with the shared primitives once.
 $(SIM_CELLS): $(KIT_MODELS)
 	@mkdir -p $(@D)
-	cat $(KIT_MODELS) > $@
-	for vt in L SL; do \
+	@echo "sim: cell models for every Vt in $@"
+	@cat $(KIT_MODELS) > $@
+	@for vt in L SL; do \
 	  awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $(KIT_MODELS) \
 	    | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" >> $@; \
 	done
@@ -89,16 +91,18 @@ EQ_DIR := build/rru/eqcheck
 
 eqcheck: $(SYNTH_NETLIST)
 	@echo "eqcheck: $(EQ_NETLIST) against the RTL, scan held off"
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/ref
-	gatesyn ref --top rru -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	@rm -rf $(EQ_DIR)
+	@mkdir -p $(EQ_DIR)/ref
+	@echo "eqcheck: reference of the RTL"
+	@gatesyn ref --top rru -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
 	  --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/rru_ref.v $(RTL_FILES) \
 	  > $(EQ_DIR)/ref/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref/ref.log; exit 1; }
-	python3 tools/eqcheck_job.py --netlist $(EQ_NETLIST) --reference $(EQ_DIR)/ref/rru_ref.v \
+	@python3 tools/eqcheck_job.py --netlist $(EQ_NETLIST) --reference $(EQ_DIR)/ref/rru_ref.v \
 	  --findings $(EQ_DIR)/ref/findings.txt \
 	  --stages $(SYNTH_DIR)/stages --out $(EQ_DIR) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
 	  --remove-port scan_out --hold scan_en=0 --hold test_mode=0 --threads $(TOOL_THREADS)
-	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	@echo "eqcheck: proving, log in $(EQ_DIR)/run.log"
+	@cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; test $$status -eq 0 || { echo "eqcheck: exit $$status, not proved"; exit 1; }
 
 .PHONY: synth synth-counts sim sim-synth eqcheck FORCE
