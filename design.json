@@ -52,13 +52,26 @@
   "bench": {
     "top": "rru_tb",
     "files": [
+      "tb/rru_tb_pkg.sv",
       "tb/rru_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=frames",
+      "+test=ring",
+      "+test=ties",
+      "+test=layouts",
+      "+test=errors"
     ]
   },
   "spec": "doc/spec.rst",
