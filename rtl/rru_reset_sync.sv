@@ -24,6 +24,18 @@ module rru_reset_sync (
   end
 
   // In test mode the pin drives the domain reset, so that scan capture controls it.
-  assign rst_n = test_mode ? rst_pin_n : domain_stage[1];
+  // Select with a kit cell: a select left to synthesis may gain a consensus term through which
+  // the pin still reaches every flop while test_mode is held low.
+  logic functional_mode;
+
+  assign functional_mode = ~test_mode;
+
+  AO22x1_ASAP7_75t_L u_select (
+    .A1 (test_mode),
+    .A2 (rst_pin_n),
+    .B1 (functional_mode),
+    .B2 (domain_stage[1]),
+    .Y  (rst_n)
+  );
 
 endmodule
