@@ -3,10 +3,14 @@
 include = "signoff/rru.limits.toml"
 design = "design.json"
 
+# A trial run can point at other builds with -D build=FOLDER.
+[vars]
+build = "build/rru"
+
 [files]
-synth = "build/rru/synth/rru.v"
-def = "build/rru/final/rru.def"
-gds = "build/rru/final/rru.gds"
+synth = "$build/synth/rru.v"
+def = "$build/final/rru.def"
+gds = "$build/final/rru.gds"
 
 # modes
 [[mode]]
