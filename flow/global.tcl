@@ -1,0 +1,32 @@
+# Global placement
+
+source [file join [file dirname [info script]] setup.tcl]
+set stage global
+load_stage scan
+set block [ord::get_db_block]
+
+# Place once with the lane guide, then release it and refine. While a
+# region is defined the placer lets some other cells into the notch, and
+# the second pass pulls them out with the guided cells left near their places.
+set place_options [list -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -random_seed $::env(PLACE_SEED)]
+global_placement {*}$place_options
+foreach region [$block getRegions] {
+  foreach inst [$region getRegionInsts] {
+    $region removeInst $inst
+  }
+  odb::dbRegion_destroy $region
+}
+global_placement -incremental {*}$place_options
+
+# Buffer the ports and repair slew, load and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+global_connect
+
+check_supply_pins
+check_constraints
+report_setup $stage
+report_cells $stage
+save_stage $stage

@@ -1,0 +1,25 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] setup.tcl]
+set stage place
+load_stage stitch
+
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose -report_file_name $flow_dir/$stage/placement_faults.rpt} message]} {
+  fail "the placement is not legal: $message"
+}
+
+# Report and save the placed design
+estimate_parasitics -placement
+check_supply_pins
+check_constraints
+report_setup $stage
+set slvt_share [report_cells $stage]
+save_stage $stage
+write_verilog [stage_file $stage v]
+
+if {$slvt_share > $::env(SLVT_SHARE_MAX)} {
+  fail [format "SLVT cells make %.1f%% of the design, over %.0f%%" \
+    [expr {100 * $slvt_share}] [expr {100 * $::env(SLVT_SHARE_MAX)}]]
+}
