@@ -27,7 +27,7 @@ export SLVT_SHARE_MAX ?= 0.35
 export PLACE_DENSITY ?= 0.62
 export PLACE_SEED ?= 1
 export PLACEMENT_GUIDE ?= 1
-export GUIDE_CELLS ?= u_regfile.* *u_lane*
+export GUIDE_CELLS ?= *u_regfile.* *u_lane.*
 
 # Scan
 export SCAN_CHAINS ?= 16

@@ -33,14 +33,14 @@ if {[llength $macros] != [dict size $roles]} {
 foreach {role master} $roles {
   set found {}
   foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $master && [string match "$role.*" [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq $master && [regexp "(^|\\.)$role\\." [$inst getName]]} {
       lappend found $inst
     }
   }
   if {[llength $found] != 1} {
     fail "expected one $master under $role, found [llength $found]"
   }
-  set macro($role) [lindex $found 0]
+  set sram($role) [lindex $found 0]
   set master_object [[lindex $found 0] getMaster]
   set width($role) [expr {double([$master_object getWidth]) / $dbu}]
   set height($role) [expr {double([$master_object getHeight]) / $dbu}]
@@ -75,8 +75,8 @@ set place(u_cur) [list $cur_x [grid_y [expr {$notch_y - 6.0 - $height(u_cur)}]] 
 
 foreach role [dict keys $roles] {
   lassign $place($role) x y orient
-  place_macro -macro_name [$macro($role) getName] -location [list $x $y] -orientation $orient -exact
-  $macro($role) setPlacementStatus FIRM
+  place_macro -macro_name [$sram($role) getName] -location [list $x $y] -orientation $orient -exact
+  $sram($role) setPlacementStatus FIRM
 }
 
 # Check orientation, grid, die, notch and overlaps
@@ -85,7 +85,7 @@ set die [$block getDieArea]
 set keepout [lmap v $fp_keepout { expr {round($v * $dbu)} }]
 set faults 0
 foreach role [dict keys $roles] {
-  set inst $macro($role)
+  set inst $sram($role)
   set box [$inst getBBox]
   set name [$inst getName]
   lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
@@ -109,9 +109,9 @@ foreach role [dict keys $roles] {
     if {$other eq $role} {
       continue
     }
-    set obox [$macro($other) getBBox]
+    set obox [$sram($other) getBBox]
     if {$x0 < [$obox xMax] && [$obox xMin] < $x1 && $y0 < [$obox yMax] && [$obox yMin] < $y1} {
-      puts "  $name overlaps [$macro($other) getName]"
+      puts "  $name overlaps [$sram($other) getName]"
       incr faults
     }
   }
