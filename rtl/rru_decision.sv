@@ -392,29 +392,32 @@ module rru_decision
     end
   end
 
-  // load the decision record
+  // load the decision record, with the reserved top bit tied low
+  logic [126:0] decision;
+
+  assign dec_data = {1'b0, decision};
+
   always_ff @(posedge clk) begin
     if (record) begin
-      dec_data[7:0] <= entry.mb_x;
-      dec_data[15:8] <= entry.mb_y;
-      dec_data[29:16] <= decided.mv_x;
-      dec_data[41:30] <= decided.mv_y;
-      dec_data[43:42] <= (entry.refined | entry.background) ? 2'd0 : entry.part;
-      dec_data[44] <= entry.refined;
-      dec_data[45] <= entry.seam;
-      dec_data[46] <= entry.disagree;
-      dec_data[47] <= entry.background;
-      dec_data[48] <= decided.intra;
-      dec_data[49] <= entry.frame_end;
-      dec_data[50] <= entry.frame_context;
-      dec_data[54:51] <= entry.background ? 4'd0 : entry.tile;
-      dec_data[60:55] <= entry.refined ? srch_best_num : 6'd0;
-      dec_data[78:61] <= entry.refined ? srch_best_cost : 18'd0;
-      dec_data[94:79] <= entry.background ? 16'd0 : entry.mode;
-      dec_data[100:95] <= qp;
-      dec_data[114:101] <= srch_mvp_x;
-      dec_data[126:115] <= srch_mvp_y;
-      dec_data[127] <= 1'b0;
+      decision[7:0] <= entry.mb_x;
+      decision[15:8] <= entry.mb_y;
+      decision[29:16] <= decided.mv_x;
+      decision[41:30] <= decided.mv_y;
+      decision[43:42] <= (entry.refined | entry.background) ? 2'd0 : entry.part;
+      decision[44] <= entry.refined;
+      decision[45] <= entry.seam;
+      decision[46] <= entry.disagree;
+      decision[47] <= entry.background;
+      decision[48] <= decided.intra;
+      decision[49] <= entry.frame_end;
+      decision[50] <= entry.frame_context;
+      decision[54:51] <= entry.background ? 4'd0 : entry.tile;
+      decision[60:55] <= entry.refined ? srch_best_num : 6'd0;
+      decision[78:61] <= entry.refined ? srch_best_cost : 18'd0;
+      decision[94:79] <= entry.background ? 16'd0 : entry.mode;
+      decision[100:95] <= qp;
+      decision[114:101] <= srch_mvp_x;
+      decision[126:115] <= srch_mvp_y;
     end
   end
 
@@ -425,12 +428,12 @@ module rru_decision
       frame_done_valid <= 1'b0;
     end else begin
       dec_valid <= record | (dec_valid & ~dec_ready);
-      frame_done_valid <= dec_valid & dec_ready & dec_data[49];
+      frame_done_valid <= dec_valid & dec_ready & decision[49];
     end
   end
 
   always_ff @(posedge clk) begin
-    frame_done_context <= dec_data[50];
+    frame_done_context <= decision[50];
   end
 
 endmodule

@@ -163,37 +163,41 @@ module rru_fetch
     end
   end
 
-  // build the request record
+  // build the request record, with the reserved bits tied low rather than held in flops
+  logic [50:0] request;
+
+  assign req_data = {13'd0, request};
+
   always_ff @(posedge clk) begin
     if (!req_valid) begin
-      req_data <= '0;
+      request <= '0;
       case (state)
         FLUSH_WINDOW: begin
-          req_data[1:0] <= REQ_FLUSH_WIN;
+          request[1:0] <= REQ_FLUSH_WIN;
         end
 
         FLUSH_PIXELS: begin
-          req_data[1:0] <= REQ_FLUSH_PIX;
+          request[1:0] <= REQ_FLUSH_PIX;
         end
 
         WINDOW: begin
-          req_data[1:0] <= REQ_WINDOW;
-          req_data[9:2] <= entry.mb_x;
-          req_data[17:10] <= entry.mb_y;
-          req_data[33:18] <= origin_x;
-          req_data[49:34] <= origin_y;
-          req_data[50] <= entry.frame_context;
+          request[1:0] <= REQ_WINDOW;
+          request[9:2] <= entry.mb_x;
+          request[17:10] <= entry.mb_y;
+          request[33:18] <= origin_x;
+          request[49:34] <= origin_y;
+          request[50] <= entry.frame_context;
         end
 
         PIXELS: begin
-          req_data[1:0] <= REQ_PIXELS;
-          req_data[9:2] <= entry.mb_x;
-          req_data[17:10] <= entry.mb_y;
-          req_data[50] <= entry.frame_context;
+          request[1:0] <= REQ_PIXELS;
+          request[9:2] <= entry.mb_x;
+          request[17:10] <= entry.mb_y;
+          request[50] <= entry.frame_context;
         end
 
         default: begin
-          req_data[1:0] <= REQ_WINDOW;
+          request[1:0] <= REQ_WINDOW;
         end
       endcase
     end
