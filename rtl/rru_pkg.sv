@@ -44,7 +44,7 @@ package rru_pkg;
   typedef struct packed {
     logic [7:0]         mb_x;
     logic [7:0]         mb_y;
-    logic               context;
+    logic               frame_context;
     logic [3:0]         tile;
     logic               refined;
     logic               seam;
