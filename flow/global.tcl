@@ -25,7 +25,11 @@ buffer_ports
 repair_design
 global_connect
 
+check_macros
 check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
 check_constraints
 report_setup $stage
 report_cells $stage

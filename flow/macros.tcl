@@ -79,48 +79,12 @@ foreach role [dict keys $roles] {
   $sram($role) setPlacementStatus FIRM
 }
 
-# Check orientation, grid, die, notch and overlaps
-set grid [[ord::get_db_tech] getManufacturingGrid]
-set die [$block getDieArea]
-set keepout [lmap v $fp_keepout { expr {round($v * $dbu)} }]
-set faults 0
 foreach role [dict keys $roles] {
   set inst $sram($role)
-  set box [$inst getBBox]
-  set name [$inst getName]
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-  if {[$inst getOrient] ni {R0 MY}} {
-    puts "  $name is oriented [$inst getOrient]"
-    incr faults
-  }
-  if {$x0 % $grid || $y0 % $grid || ($y0 - round($core_y0 * $dbu)) % 270} {
-    puts "  $name at ($x0 $y0) is off the grid"
-    incr faults
-  }
-  if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
-    puts "  $name leaves the die"
-    incr faults
-  }
-  if {$x1 > [lindex $keepout 0] && $y1 > [lindex $keepout 1]} {
-    puts "  $name reaches into the notch"
-    incr faults
-  }
-  foreach other [dict keys $roles] {
-    if {$other eq $role} {
-      continue
-    }
-    set obox [$sram($other) getBBox]
-    if {$x0 < [$obox xMax] && [$obox xMin] < $x1 && $y0 < [$obox yMax] && [$obox yMin] < $y1} {
-      puts "  $name overlaps [$sram($other) getName]"
-      incr faults
-    }
-  }
-  puts [format "macro %-20s %-16s %8.3f %8.3f %s" $name [[$inst getMaster] getName] \
-    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [$inst getOrient]]
+  puts [format "macro %-24s %-16s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}] [$inst getOrient]]
 }
-if {$faults} {
-  fail "$faults macro placement faults"
-}
+check_macros
 
 # Clear rows under and around the macros
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(ROW_MIN_WIDTH)

@@ -13,6 +13,9 @@ if {[catch {check_placement -verbose -report_file_name $flow_dir/$stage/placemen
 # Report and save the placed design
 estimate_parasitics -placement
 check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
 check_constraints
 report_setup $stage
 set slvt_share [report_cells $stage]

@@ -150,6 +150,50 @@ proc report_cells {label} {
   return $share
 }
 
+# Hold every macro to R0 or MY, the row grid, the die, the L and its own room
+proc check_macros {} {
+  source $::flow_dir/floorplan/geometry.tcl
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set die [$block getDieArea]
+  set row_y [expr {round([lindex $fp_core 1] * $dbu)}]
+  lassign [lmap v $fp_keepout { expr {round($v * $dbu)} }] keepout_x keepout_y
+  set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else { continue } }]
+  set faults 0
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set problems {}
+    if {[$inst getOrient] ni {R0 MY}} {
+      lappend problems "is oriented [$inst getOrient]"
+    }
+    if {$x0 % $grid || $y0 % $grid || ($y0 - $row_y) % 270} {
+      lappend problems "is off the grid"
+    }
+    if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+      lappend problems "leaves the die"
+    }
+    if {$x1 > $keepout_x && $y1 > $keepout_y} {
+      lappend problems "reaches into the notch"
+    }
+    foreach other $macros {
+      set obox [$other getBBox]
+      if {$other ne $inst && $x0 < [$obox xMax] && [$obox xMin] < $x1 && $y0 < [$obox yMax] && [$obox yMin] < $y1} {
+        lappend problems "overlaps [$other getName]"
+      }
+    }
+    foreach problem $problems {
+      puts "  $name $problem"
+      incr faults
+    }
+  }
+  if {$faults} {
+    fail "$faults macro placement faults"
+  }
+}
+
 proc load_stage {stage} {
   read_libraries
   read_db [stage_file $stage odb]
