@@ -12,8 +12,8 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Replace every flop that has a scan twin, keeping its name and nets.
-# A Q flop becomes a QN flop with an inverter ahead of D, so the register
-# holds the complement and its output keeps the function. Flops with an
+# A Q flop becomes a QN flop with an inverter behind QN, so the register
+# keeps its polarity for equivalence and its output keeps the function. Flops with an
 # asynchronous reset (the reset synchronizers) have no twin and stay.
 # Each SI takes its own flop's QN until the chains are stitched after
 # placement: no data pin floats, and placement sees no new pull.
@@ -40,22 +40,28 @@ foreach inst $flops {
   if {$region ne "NULL"} {
     $region addInst $scan
   }
-  [$scan findITerm CLK] connect $clock
-  [$scan findITerm SE] connect $scan_enable
+  foreach {pin net} [list CLK $clock D $data SE $scan_enable] {
+    if {$net ne "NULL"} {
+      [$scan findITerm $pin] connect $net
+    }
+  }
+  if {$flips} {
+    set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] ${name}_scan_inv]
+    if {$region ne "NULL"} {
+      $region addInst $inverter
+    }
+    if {$output ne "NULL"} {
+      [$inverter findITerm Y] connect $output
+    }
+    set output [odb::dbNet_create $block ${name}_scan_qn]
+    [$inverter findITerm A] connect $output
+    incr inverted
+  }
   if {$output eq "NULL"} {
     set output [odb::dbNet_create $block ${name}_scan_q]
   }
   [$scan findITerm QN] connect $output
   [$scan findITerm SI] connect $output
-  if {$flips} {
-    set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] ${name}_scan_inv]
-    set inverted_data [odb::dbNet_create $block ${name}_scan_d]
-    [$inverter findITerm A] connect $data
-    [$inverter findITerm Y] connect $inverted_data
-    set data $inverted_data
-    incr inverted
-  }
-  [$scan findITerm D] connect $data
   dict incr swapped $twin
 }
 global_connect
