@@ -328,7 +328,7 @@ module rru_classifier
     if (f1_accept) begin
       f1_position.x              <= walk_x;
       f1_position.y              <= walk_y;
-      f1_position.frame_context        <= walk_context;
+      f1_position.frame_context  <= walk_context;
       f1_position.bank           <= walk_bank;
       f1_position.row_last       <= walk_x == walk_w_m1;
       f1_position.frame_last_row <= walk_y == walk_h_m1;
@@ -574,10 +574,10 @@ module rru_classifier
   // a release, and releases follow the last read of a row.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cache_valid      <= '0;
+      cache_valid      <= 1'b0;
       mode_cache_valid <= 1'b0;
     end else if (r_accept && f4_valid && f4_position.x == 8'd0) begin
-      cache_valid      <= '0;
+      cache_valid      <= 1'b0;
       mode_cache_valid <= 1'b0;
     end else begin
       if (vec_rd_en && vec_rd_grant && !pick[1]) begin
@@ -743,7 +743,7 @@ module rru_classifier
   assign range_x   = 15'(c_max_x) - 15'(c_min_x);
   assign range_y   = 13'(c_max_y) - 13'(c_min_y);
   assign disagree  = c_owned && c_scaled &&
-                     ((range_x > $signed({1'b0, threshold})) || (16'(range_y) > $signed({2'b00, threshold})));
+                     ((range_x > $signed({1'b0, threshold})) || (15'(range_y) > $signed({1'b0, threshold})));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -754,21 +754,21 @@ module rru_classifier
   end
 
   always_ff @(posedge clk) begin
-    out_entry.mb_x       <= c_position.x;
-    out_entry.mb_y       <= c_position.y;
+    out_entry.mb_x          <= c_position.x;
+    out_entry.mb_y          <= c_position.y;
     out_entry.frame_context <= c_position.frame_context;
-    out_entry.tile       <= c_owned ? c_owner : 4'd0;
-    out_entry.refined    <= c_seam || disagree;
-    out_entry.seam       <= c_seam;
-    out_entry.disagree   <= disagree;
-    out_entry.background <= !c_owned;
-    out_entry.intra      <= c_owned && c_source.intra;
-    out_entry.frame_end  <= c_position.row_last && c_position.frame_last_row;
-    out_entry.mv_x       <= (c_owned && !c_source.intra) ? c_source.mv_x : 14'd0;
-    out_entry.mv_y       <= (c_owned && !c_source.intra) ? c_source.mv_y : 12'd0;
-    out_entry.part       <= c_owned ? c_source.part : 2'd0;
-    out_entry.mode       <= c_owned ? c_mode : 16'd0;
-    out_scale            <= c_owned ? c_tile.scale : UNIT_SCALE;
+    out_entry.tile          <= c_owned ? c_owner : 4'd0;
+    out_entry.refined       <= c_seam || disagree;
+    out_entry.seam          <= c_seam;
+    out_entry.disagree      <= disagree;
+    out_entry.background    <= !c_owned;
+    out_entry.intra         <= c_owned && c_source.intra;
+    out_entry.frame_end     <= c_position.row_last && c_position.frame_last_row;
+    out_entry.mv_x          <= (c_owned && !c_source.intra) ? c_source.mv_x : 14'd0;
+    out_entry.mv_y          <= (c_owned && !c_source.intra) ? c_source.mv_y : 12'd0;
+    out_entry.part          <= c_owned ? c_source.part : 2'd0;
+    out_entry.mode          <= c_owned ? c_mode : 16'd0;
+    out_scale               <= c_owned ? c_tile.scale : UNIT_SCALE;
   end
 
   // release ring rows after the last read of each output row, one tile a cycle
