@@ -73,9 +73,13 @@ dict for {name inst} $scan_flops {
 close $out
 
 set chain_list $flow_dir/$stage/chains.txt
-puts [exec python3 $flow_scripts/scan.py --flops $flop_list --chains $chain_list \
-  --core-domain $::env(SCAN_CLOCK) --ring-domain $::env(SCAN_RING_CLOCK) \
-  --core-chains $::env(SCAN_CHAINS) --max-length $::env(SCAN_CHAIN_MAX)]
+if {[catch {exec python3 $flow_scripts/scan.py --flops $flop_list --chains $chain_list \
+               --core-domain $::env(SCAN_CLOCK) --ring-domain $::env(SCAN_RING_CLOCK) \
+               --core-chains $::env(SCAN_CHAINS) --max-length $::env(SCAN_CHAIN_MAX)} plan]} {
+  puts $plan
+  fail "no chain plan within the limits"
+}
+puts $plan
 
 # Put a buffer at a port, placed just inside the die beside its pin
 proc port_buffer {bterm name input output} {
