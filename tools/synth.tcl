@@ -58,6 +58,12 @@ link_design
 # read the constraints
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
+# Keep every clock gate of the RTL, since synthesis would drop one that is always enabled.
+set clock_gates [get_cells -quiet *u_icg]
+if {[llength $clock_gates] > 0} {
+  set_dont_touch $clock_gates
+}
+
 # build
 synthesize -stages $arg(stages)
 
