@@ -9,7 +9,7 @@ export FLOW_DIR ?= build/rru
 export NETLIST ?= build/rru/synth/rru.v
 export SDC_FILE ?= constraints/rru_flow.sdc
 export MACRO_MASTERS ?= fakeram_256x128 fakeram7_256x32 fakeram7_64x256
-export FLOW_THREADS ?= 8
+export NUM_CORES ?= 8
 
 # Floorplan
 export CORE_UTILIZATION ?= 0.5
@@ -19,7 +19,7 @@ export ROW_MIN_WIDTH ?= 2
 
 # Cells
 export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
-export TAP_CELL ?= TAPCELL_ASAP7_75t_R
+export TAP_CELL_NAME ?= TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE ?= 25
 export SLVT_SHARE_MAX ?= 0.35
 

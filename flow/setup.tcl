@@ -4,7 +4,7 @@ set flow_scripts [file dirname [file normalize [info script]]]
 set platform $::env(PLATFORM_DIR)
 set flow_dir $::env(FLOW_DIR)
 set macro_masters $::env(MACRO_MASTERS)
-set_thread_count $::env(FLOW_THREADS)
+set_thread_count $::env(NUM_CORES)
 
 proc fail {message} {
   puts "ERROR: $message"

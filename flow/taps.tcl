@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set stage taps
 load_stage power
 
-tapcell -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+tapcell -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -distance $::env(TAP_DISTANCE) \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) \
   -row_min_width $::env(ROW_MIN_WIDTH)
@@ -18,7 +18,7 @@ set dbu [$block getDefUnits]
 set reach [expr {30 * $dbu}]
 set taps {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(TAP_CELL)} {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
     set box [$inst getBBox]
     dict lappend taps [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
   }
