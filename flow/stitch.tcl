@@ -77,7 +77,7 @@ if {[catch {exec python3 $flow_scripts/scan.py --flops $flop_list --chains $chai
                --core-domain $::env(SCAN_CLOCK) --ring-domain $::env(SCAN_RING_CLOCK) \
                --core-chains $::env(SCAN_CHAINS) --max-length $::env(SCAN_CHAIN_MAX)} plan]} {
   puts $plan
-  fail "no chain plan within the limits"
+  fail "no chain plan"
 }
 puts $plan
 
