@@ -278,13 +278,17 @@ module rru_tb;
     ring_sent_seg = 0;
     ring_returned_seg = 0;
     ring_seg_busy = 1'b0;
-    req_seen = 0;
     win_answers = 0;
     pix_answers = 0;
     dec_seen = 0;
     frames_seen = 0;
-    flushes_due = 0;
     seg_start_cycle = core_cycle;
+
+    // flushes already taken since the last core reset open the segment
+    req_seen = 0;
+    while (req_seen < 2 - flushes_due && req_seen < n_req && req_mem[req_seen] === 64'(2 + req_seen)) req_seen++;
+    if (req_seen != 2 - flushes_due) fail($sformatf("segment %s does not open with the flushes that followed the core reset", name));
+    flushes_due = 0;
     seg_active = 1'b1;
     note($sformatf("segment %s: %0d decisions (%0d refined), %0d requests, %0d ring frames, %0d records",
                    name, n_dec, n_refined, n_req, n_ring, n_si));
