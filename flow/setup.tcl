@@ -12,27 +12,37 @@ proc fail {message} {
 }
 
 proc stage_file {stage suffix} {
-  set name rru_$stage
-  if {$stage eq "place"} {
-    set name rru_placed
-  }
+  set names {place rru_placed final rru}
+  set name [expr {[dict exists $names $stage] ? [dict get $names $stage] : "rru_$stage"}]
   return $::flow_dir/$stage/$name.$suffix
 }
 
-# Read the slow corner, three threshold flavours
-proc read_libraries {} {
+# Read the Liberty of each corner, three threshold flavours. The SRAMs
+# have one view, which serves both corners.
+proc read_libraries {{corners slow}} {
   global platform macro_masters
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach vt {LVT RVT SLVT} {
-      set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
-      if {[llength $files] != 1} {
-        fail "expected one SS Liberty file for $group $vt, found [llength $files]"
-      }
-      read_liberty [lindex $files 0]
-    }
+  set process {slow SS fast FF}
+  set dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+  set options {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach macro $macro_masters {
-    read_liberty $platform/lib/NLDM/$macro.lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    foreach {group date} $dates {
+      foreach vt {LVT RVT SLVT} {
+        set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_[dict get $process $corner]_nldm_$date.lib*]
+        if {[llength $files] != 1} {
+          fail "expected one $corner Liberty file for $group $vt, found [llength $files]"
+        }
+        read_liberty {*}$options [lindex $files 0]
+      }
+    }
+    foreach macro $macro_masters {
+      read_liberty {*}$options $platform/lib/NLDM/$macro.lib
+    }
   }
 }
 
@@ -49,12 +59,16 @@ proc read_physical_libraries {} {
 
 # Treat every message of the SDC reader as an error, so that a name
 # matching nothing stops the flow instead of dropping a constraint.
+# STA-1122 is left out: the kit's FF library of SIMPLE RVT cells adds a
+# non-unate arc to XOR2 and XNOR2 that the SS one lacks, and the timer
+# keeps their unate arcs.
 proc read_constraints {} {
   set sdc $::env(SDC_FILE)
   if {![file exists $sdc]} {
     fail "no constraints at $sdc"
   }
   tee -variable messages -quiet "read_sdc $sdc"
+  set messages [join [lsearch -all -inline -not [split $messages \n] {*STA-1122*}] \n]
   if {$messages ne ""} {
     puts $messages
   }
@@ -80,9 +94,39 @@ proc set_estimates {} {
   set_wire_rc -clock -layer M5
 }
 
+# Once the port delays have a reference pin, the timer counts the input
+# ports that drive nothing (the unused si_data bits) as unconstrained
+# endpoints. Those alone are let pass.
 proc check_constraints {} {
-  if {![check_setup -verbose]} {
+  tee -variable report -quiet {check_setup -verbose}
+  set block [ord::get_db_block]
+  set faults {}
+  set unread 0
+  set excusable 0
+  foreach line [split $report \n] {
+    if {[string match Warning* $line]} {
+      set excusable [string match "*unconstrained endpoints*" $line]
+      set heading $line
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$excusable && $bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+        && [llength [[$bterm getNet] getITerms]] == 0} {
+      incr unread
+      continue
+    }
+    lappend faults "$heading $name"
+  }
+  if {[llength $faults]} {
+    puts [join [lrange $faults 0 19] \n]
     fail "check_setup found unconstrained or unclocked logic"
+  }
+  if {$unread} {
+    puts "check_setup: $unread unread input ports, and nothing else"
   }
 }
 
@@ -124,6 +168,98 @@ proc report_setup {label} {
   }
   puts [format "%s: setup WNS %.1f ps TNS %.1f ps, regfile WNS %.1f ps TNS %.1f ps" \
     $label $wns $tns $group_wns $group_tns]
+}
+
+# Module of a pin: its instance's hierarchy without the leaf
+proc pin_module {pin} {
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return port
+  }
+  set instance [string range $name 0 [expr {$slash - 1}]]
+  set dot [string last . $instance]
+  if {$dot < 0} {
+    return top
+  }
+  return [string range $instance 0 [expr {$dot - 1}]]
+}
+
+# Write the slack of every corner, the regfile group and the failing paths
+# by module to NAME.txt in the stage's folder, and print a summary. Hold
+# is reported once the clocks are propagated.
+proc report_timing {stage name {corners {}}} {
+  set file $::flow_dir/$stage/$name.txt
+  set out [open $file w]
+  set summary {}
+  set hold [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  foreach corner [expr {[llength $corners] ? $corners : [list {}]}] {
+    set options [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    set line [format "%s: setup WNS %.1f ps TNS %.1f ps" [string trim "$stage $corner"] \
+      [worst_slack -max {*}$options] [total_negative_slack -max {*}$options]]
+    if {$hold} {
+      append line [format ", hold WNS %.1f ps TNS %.1f ps" \
+        [worst_slack -min {*}$options] [total_negative_slack -min {*}$options]]
+    }
+    lappend summary $line
+  }
+
+  set group_ends [find_timing_paths -path_group regfile -path_delay max -sort_by_slack \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set group_wns 0.0
+  set group_tns 0.0
+  if {[llength $group_ends]} {
+    set group_wns [get_property [lindex $group_ends 0] slack]
+  }
+  foreach end $group_ends {
+    set slack [get_property $end slack]
+    if {$slack >= 0} {
+      break
+    }
+    set group_tns [expr {$group_tns + $slack}]
+  }
+  lappend summary [format "%s: regfile WNS %.1f ps TNS %.1f ps" $stage $group_wns $group_tns]
+
+  # Count the failing endpoints by the modules at either end
+  set pairs {}
+  set failing [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+  foreach end $failing {
+    set key [list [pin_module [get_property $end startpoint]] [pin_module [get_property $end endpoint]]]
+    if {![dict exists $pairs $key]} {
+      dict set pairs $key [list 0 [get_property $end slack]]
+    }
+    dict set pairs $key [list [expr {[lindex [dict get $pairs $key] 0] + 1}] [lindex [dict get $pairs $key] 1]]
+  }
+  lappend summary [format "%s: %d failing setup endpoints in %d module pairs" $stage [llength $failing] [dict size $pairs]]
+  foreach line $summary {
+    puts $line
+    puts $out $line
+  }
+
+  puts $out "\nworst slack  endpoints  startpoint module -> endpoint module"
+  set shown 0
+  dict for {key value} $pairs {
+    lassign $value count worst
+    set line [format "%9.1f  %9d  %s -> %s" $worst $count {*}$key]
+    puts $out $line
+    if {[incr shown] <= 5} {
+      puts "  $line"
+    }
+  }
+
+  puts $out "\nworst endpoints"
+  foreach end [lrange $failing 0 49] {
+    puts $out [format "%9.1f  %s -> %s" [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  close $out
+  report_checks -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} > $::flow_dir/$stage/${name}_paths.txt
+  if {$hold} {
+    report_checks -path_delay min -sort_by_slack -group_path_count 5 -endpoint_path_count 1 \
+      -fields {fanout capacitance slew} >> $::flow_dir/$stage/${name}_paths.txt
+  }
 }
 
 # Report cells, the SLVT share and the utilization of the L
@@ -194,10 +330,15 @@ proc check_macros {} {
   }
 }
 
-proc load_stage {stage} {
-  read_libraries
+# Stages behind the clock tree set ::clock_tree_built first, so that the
+# SDC counts the port budgets from the tree's mean arrival
+proc load_stage {stage {corners slow}} {
+  read_libraries $corners
   read_db [stage_file $stage odb]
   read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_estimates
   set_dont_use $::env(DONT_USE_CELLS)
 }
