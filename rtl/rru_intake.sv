@@ -504,10 +504,21 @@ module rru_intake
   assign record_column  = {current_base, 2'b00} + head_x;
   assign record_row_end = head_x == current_width_m1;
 
+  // Select the lane with a case, since one front end read an indexed part-select on the left
+  // as a write of the whole word.
   always_ff @(posedge clk) begin
     if (take_record && record_keep) begin
-      vec_word[32 * head_x[1:0] +: 32] <= head_vector;
-      mode_word[16 * head_x[0] +: 16]  <= head_mode;
+      case (head_x[1:0])
+        2'd0:    vec_word[31:0]   <= head_vector;
+        2'd1:    vec_word[63:32]  <= head_vector;
+        2'd2:    vec_word[95:64]  <= head_vector;
+        default: vec_word[127:96] <= head_vector;
+      endcase
+      if (head_x[0]) begin
+        mode_word[31:16] <= head_mode;
+      end else begin
+        mode_word[15:0] <= head_mode;
+      end
     end
     vec_write_address  <= {record_ring, record_column[7:2]};
     mode_write_select  <= record_ring[1];
