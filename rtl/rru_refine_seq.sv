@@ -406,25 +406,20 @@ module rru_refine_seq
   localparam int TAG_STAGES = 8;
 
   typedef struct packed {
-    logic       valid;
     logic       first;
     logic       last;
     logic       half;
     logic [3:0] cycle;
   } tag_t;
 
-  tag_t tag_q [1:TAG_STAGES];
+  logic [1:TAG_STAGES] tag_valid_q;
+  tag_t                tag_q [1:TAG_STAGES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int n = 1; n <= TAG_STAGES; n++) begin
-        tag_q[n].valid <= 1'b0;
-      end
+      tag_valid_q <= '0;
     end else begin
-      tag_q[1].valid <= issue_run;
-      for (int n = 2; n <= TAG_STAGES; n++) begin
-        tag_q[n].valid <= tag_q[n-1].valid;
-      end
+      tag_valid_q <= {issue_run, tag_valid_q[1:TAG_STAGES-1]};
     end
   end
 
@@ -434,10 +429,7 @@ module rru_refine_seq
     tag_q[1].half <= issue_half;
     tag_q[1].cycle <= issue_cycle;
     for (int n = 2; n <= TAG_STAGES; n++) begin
-      tag_q[n].first <= tag_q[n-1].first;
-      tag_q[n].last <= tag_q[n-1].last;
-      tag_q[n].half <= tag_q[n-1].half;
-      tag_q[n].cycle <= tag_q[n-1].cycle;
+      tag_q[n] <= tag_q[n-1];
     end
   end
 
@@ -579,7 +571,7 @@ module rru_refine_seq
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .in_valid   (tag_q[3].valid),
+      .in_valid   (tag_valid_q[3]),
       .in_first   (tag_q[3].first),
       .in_half    (tag_q[3].half),
       .ref_pixels (ref_pixels[l]),
@@ -626,7 +618,7 @@ module rru_refine_seq
     assign best_slot = slot_decode(tag_q[8].half, tag_q[8].cycle, l);
 
     always_ff @(posedge clk) begin
-      if (tag_q[8].valid & tag_q[8].last & best_slot.valid) begin
+      if (tag_valid_q[8] & tag_q[8].last & best_slot.valid) begin
         if ((tag_q[8].cycle == 4'd0) | better({cost_q.cost, cost_q.num}, {lane_best_q[l].cost, lane_best_q[l].num})) begin
           lane_best_q[l] <= cost_q;
         end
@@ -644,7 +636,7 @@ module rru_refine_seq
   logic                     done_q;
   logic                     idle_q;
 
-  assign phase_end = tag_q[8].valid & tag_q[8].last
+  assign phase_end = tag_valid_q[8] & tag_q[8].last
                    & (tag_q[8].cycle == (tag_q[8].half ? 4'(HALF_LAST) : 4'(INT_LAST)));
   assign merge_cand = lane_best_q[merge_lane];
   assign merge_last = merge_run & (merge_lane == ($clog2(LANES))'(LANES - 1));
