@@ -1,7 +1,8 @@
 // Search register file
 
 module rru_regfile #(
-  parameter int LANES = 3
+  parameter int LANES = 3,
+  parameter int OFFSETS = 9
 ) (
   input  logic                     clk,
   input  logic                     scan_en,
@@ -103,12 +104,12 @@ module rru_regfile #(
     end
 
     logic [191:0] row_q;
-    (* keep *) logic [3:0][8:0] offset_select_q;
+    (* keep *) logic [3:0][OFFSETS-1:0] offset_select_q;
 
     always_ff @(posedge clk) begin
       row_q <= row_data;
       for (int q = 0; q < 4; q++) begin
-        for (int o = 0; o < 9; o++) begin
+        for (int o = 0; o < OFFSETS; o++) begin
           offset_select_q[q][o] <= (offset_q == 4'(o));
         end
       end
@@ -118,7 +119,7 @@ module rru_regfile #(
     always_comb begin
       rd_pixels[l] = '0;
       for (int p = 0; p < 16; p++) begin
-        for (int o = 0; o < 9; o++) begin
+        for (int o = 0; o < OFFSETS; o++) begin
           rd_pixels[l][8*p +: 8] = rd_pixels[l][8*p +: 8] | ({8{offset_select_q[p/4][o]}} & row_q[8*(p+o) +: 8]);
         end
       end
