@@ -65,10 +65,17 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $spacing
 }
 
-# Keep cells and wires out of the notch
+# Keep cells and wires out of the notch. On the pin layers the obstruction
+# stands 0.096 um back from the L, because the router holds the pins on
+# the notch's edges to the wide-metal spacing of 0.072 um against it.
 create_blockage -region $fp_keepout
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+foreach layer {M1 M2 M3 M8 M9} {
   create_obstruction -region $fp_notch -layer $layer
+}
+lassign $fp_notch notch_x0 notch_y0 notch_x1 notch_y1
+foreach layer {M4 M5 M6 M7} {
+  create_obstruction -region [list [expr {$notch_x0 + 0.096}] [expr {$notch_y0 + 0.096}] $notch_x1 $notch_y1] \
+    -layer $layer
 }
 
 save_stage $stage

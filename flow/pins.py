@@ -27,11 +27,10 @@ EDGES = {
         ((0.52, 0.8), ["dec_valid", "dec_ready", r"dec_data\[\d+\]"]),
     ],
     "notch_west": [
-        ((0.0, 0.45), ["req_valid", "req_ready", r"req_data\[\d+\]"]),
-        ((0.45, 1.0), ["ref_tvalid", "ref_tready", "ref_tlast", r"ref_tuser\[\d+\]", r"ref_tdata\[(\d|[1-5]\d|6[0-3])\]"]),
+        ((0.0, 0.5), ["req_valid", "req_ready", r"req_data\[\d+\]"]),
     ],
     "notch_south": [
-        ((0.0, 1.0), [r"ref_tdata\[(6[4-9]|[7-9]\d|1\d\d|2[0-4]\d|25[0-5])\]"]),
+        ((0.0, 1.0), ["ref_tvalid", "ref_tready", "ref_tlast", r"ref_tuser\[\d+\]", r"ref_tdata\[\d+\]"]),
     ],
 }
 

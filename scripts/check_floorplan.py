@@ -13,6 +13,8 @@ NOTCH_HEIGHT = 0.5
 ASPECT = 1.6
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 PIN_LAYERS = {"vertical": {"M4", "M6"}, "horizontal": {"M5", "M7"}}
+# The notch's obstruction on the pin layers stands this far back from the L, in um
+PIN_LAYER_SETBACK = 0.096
 CORE_CHAINS = 16
 CHAIN_MAX = 900
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
@@ -134,8 +136,12 @@ def main():
     if abs((x1 - notch[0]) / (x1 - x0) - NOTCH_WIDTH) > 0.01 or abs((y1 - notch[1]) / (y1 - y0) - NOTCH_HEIGHT) > 0.01 \
             or notch[2:] != [x1, y1]:
         fault("the notch %s is not the north-east %d%% x %d%%" % (notch, NOTCH_WIDTH * 100, NOTCH_HEIGHT * 100))
+    setback = round(PIN_LAYER_SETBACK * dbu)
     for layer in ("M%d" % i for i in range(1, 10)):
-        if layer_blocks.get(layer) != notch:
+        wanted = notch
+        if layer in PIN_LAYERS["vertical"] | PIN_LAYERS["horizontal"]:
+            wanted = [notch[0] + setback, notch[1] + setback] + notch[2:]
+        if layer_blocks.get(layer) != wanted:
             fault("%s is not obstructed over the notch" % layer)
     if not any(box[0] <= notch[0] and box[1] <= notch[1] and box[2] >= x1 and box[3] >= y1 for box in placement_blocks):
         fault("no placement blockage covers the notch")
