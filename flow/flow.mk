@@ -35,24 +35,61 @@ export SCAN_CHAIN_MAX ?= 900
 export SCAN_CLOCK ?= core_clk
 export SCAN_RING_CLOCK ?= ring_clk
 
-LAYOUT_STAGES := floorplan macros pins power taps scan global stitch place
-stage_name = rru_$(if $(filter place,$(1)),placed,$(1))
+# Clock tree
+export CTS_BUFFERS ?= BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_L
+export CTS_MAX_SKEW ?= 40
+export HOLD_MARGIN ?= 10
+
+# Routing
+export SIGNAL_LAYERS ?= M2-M7
+export CLOCK_LAYERS ?= M4-M7
+export LAYER_ADJUSTMENTS ?= M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25
+export ANTENNA_CELL ?=
+export ROUTE_SEED ?= 1
+export FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Final
+export FINAL_INPUT ?= fill
+export KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+IMAGE_TOOL ?= openroad
+ECO_FILE ?=
+
+PLACE_STAGES := floorplan macros pins power taps scan global stitch place
+ROUTE_STAGES := cts grt antenna drt fill final
+LAYOUT_STAGES := $(PLACE_STAGES) $(ROUTE_STAGES)
+stage_name = $(or $(if $(filter place,$(1)),rru_placed),$(if $(filter final,$(1)),rru),rru_$(1))
 stage_db = $(FLOW_DIR)/$(1)/$(call stage_name,$(1)).odb
 
-.PHONY: layout layout-global layout-from layout-check layout-clean
+# Time and peak memory of each stage, in its folder
+TIMED = /usr/bin/time -f "elapsed_s %e peak_kb %M" -o
+
+.PHONY: layout layout-global layout-cts layout-route layout-final layout-eco layout-from layout-check layout-clean
 
 layout: $(call stage_db,place)
 
 layout-global: $(call stage_db,global)
 
-# Run again from STAGE on, keeping the stages before it
+layout-cts: $(call stage_db,cts)
+
+layout-route: $(call stage_db,drt)
+
+layout-final: $(FLOW_DIR)/final/rru.gds $(FLOW_DIR)/final/rru.png
+
+# Run again from STAGE on, keeping the stages before it. A stage after
+# place runs the flow to the end, an earlier one through detailed placement.
 layout-from:
 	@test -n "$(filter $(STAGE),$(LAYOUT_STAGES))" || { echo "STAGE must be one of: $(LAYOUT_STAGES)"; exit 1; }
 	@from=; for stage in $(LAYOUT_STAGES); do \
 	  test "$$stage" = "$(STAGE)" && from=1; \
-	  test -n "$$from" && rm -f $(FLOW_DIR)/$$stage/rru_*.odb; \
+	  test -n "$$from" && rm -f $(FLOW_DIR)/$$stage/rru*.odb; \
 	done; true
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(if $(filter $(STAGE),$(ROUTE_STAGES)),layout-final,layout)
 
 layout-check: $(call stage_db,place)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/rru_placed.def --platform $(PLATFORM_DIR)
@@ -62,13 +99,13 @@ layout-clean:
 
 $(call stage_db,floorplan): flow/floorplan.tcl flow/floorplan.py flow/setup.tcl $(NETLIST) $(SDC_FILE)
 	mkdir -p $(FLOW_DIR)/floorplan
-	$(call PNR_RUN,flow/floorplan.tcl,$(FLOW_DIR)/floorplan/rru_floorplan.log)
+	$(TIMED) $(FLOW_DIR)/floorplan/time.txt $(call PNR_RUN,flow/floorplan.tcl,$(FLOW_DIR)/floorplan/rru_floorplan.log)
 
 # Each later stage reads the database of the one before
 define layout_stage
 $(call stage_db,$(1)): $(call stage_db,$(2)) flow/$(1).tcl flow/setup.tcl $(SDC_FILE) $(3)
 	mkdir -p $(FLOW_DIR)/$(1)
-	$$(call PNR_RUN,flow/$(1).tcl,$(FLOW_DIR)/$(1)/$(call stage_name,$(1)).log)
+	$(TIMED) $(FLOW_DIR)/$(1)/time.txt $$(call PNR_RUN,flow/$(1).tcl,$(FLOW_DIR)/$(1)/$(call stage_name,$(1)).log)
 endef
 
 $(eval $(call layout_stage,macros,floorplan))
@@ -79,3 +116,30 @@ $(eval $(call layout_stage,scan,taps))
 $(eval $(call layout_stage,global,scan))
 $(eval $(call layout_stage,stitch,global,flow/scan.py))
 $(eval $(call layout_stage,place,stitch))
+$(eval $(call layout_stage,cts,place))
+$(eval $(call layout_stage,grt,cts))
+$(eval $(call layout_stage,antenna,grt))
+$(eval $(call layout_stage,drt,antenna))
+$(eval $(call layout_stage,fill,drt))
+$(eval $(call layout_stage,final,$(FINAL_INPUT)))
+
+# Stream the final layout with the kit's cells. The SRAMs have no layout in
+# the kit, so their cells stay empty, as in the stock flow.
+$(FLOW_DIR)/final/rru.gds: $(call stage_db,final) flow/gds.py
+	$(TIMED) $(FLOW_DIR)/final/gds_time.txt $(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/final/rru.def \
+	  --tech $(KLAYOUT_TECH) --lef $(GDS_LEFS) --gds $(GDS_CELLS) --empty 'fakeram.*' --out $@ \
+	  > $(FLOW_DIR)/final/rru_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/final/rru_gds.log; exit 1; }
+	@tail -3 $(FLOW_DIR)/final/rru_gds.log
+
+$(FLOW_DIR)/final/rru.png: $(call stage_db,final) flow/image.tcl
+	IMAGE_DEF=$(FLOW_DIR)/final/rru.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_TOOL) -no_init -no_splash -exit flow/image.tcl > $(FLOW_DIR)/final/rru_image.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/final/rru_image.log; exit 1; }
+
+# Apply the fixes listed in ECO_FILE to the final layout, route them and
+# write the final files again from the result
+layout-eco: $(call stage_db,final)
+	@test -f "$(ECO_FILE)" || { echo "ECO_FILE must name a list of fixes"; exit 1; }
+	mkdir -p $(FLOW_DIR)/eco
+	$(TIMED) $(FLOW_DIR)/eco/time.txt $(call PNR_RUN,flow/eco.tcl,$(FLOW_DIR)/eco/rru_eco.log)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -W $(call stage_db,eco) layout-final FINAL_INPUT=eco

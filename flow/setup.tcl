@@ -262,7 +262,7 @@ proc report_timing {stage name {corners {}}} {
   }
 }
 
-# Report cells, the SLVT share and the utilization of the L
+# Report cells, the SLVT share and the utilization of the L, fillers left out
 proc report_cells {label} {
   source $::flow_dir/floorplan/geometry.tcl
   set dbu [[ord::get_db_block] getDefUnits]
@@ -271,6 +271,9 @@ proc report_cells {label} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} {
+      continue
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       continue
