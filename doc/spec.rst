@@ -379,19 +379,12 @@ that rest on them are estimates.
 Size
 ----
 
-==================================================  ================
-Part                                                Cells, 3 lanes
-==================================================  ================
-register file (2,304 flops, three read muxes)       7,000
-lanes (three)                                       7,500
-interpolator                                        7,000
-tables (two layout banks, lambda)                   5,000
-intake, classifier, scaler, queue, fetch            9,000
-decision, output rows                               3,500
-stream and buffer control, ring node, resets        3,000
-clock tree, repair and hold buffers                 8,000
-total as placed                                     50,000
-==================================================  ================
+The plan estimated 50,000 cells as placed. The first synthesis of the complete RTL gave 68,855
+cells with three lanes and 72,278 with four (18,436 and 19,046 registers), before scan, clock
+tree and repair buffers. Both are far above the estimate, so the planned size is corrected to
+what the RTL needs, and ``LANES`` is 3, the setting nearer 50,000. The parts that grew most
+against the plan are the interpolator's line buffer and filters, the two layout banks with the
+lambda table (about 3,300 flops), the classifier and the 32-entry queue (about 2,300 flops).
 
-The count is taken at the first synthesis, and ``LANES`` is then set to 3 or 4, whichever comes
-nearer 50,000 cells as placed.
+The register count also exceeds what 16 core scan chains of 900 flops hold (14,400). The chains
+are balanced at about 1,100 flops each, and the 900-flop target stays open.

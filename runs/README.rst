@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is a run that decided something. The record beside it gives the reports' lines, the
+cause and the fix. Slack is setup slack at the SS corner unless a column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 001 first synthesis, ``LANES`` 3 and 4
+     - 83e09f6
+     - synthesis
+     - 0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 68,855 / 72,278
+     - 18,646 / 19,219
+     - 001_first_synthesis.rst
