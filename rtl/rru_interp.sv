@@ -61,6 +61,19 @@ module rru_interp (
     parity_q <= {parity_q[6:1], parity};
   end
 
+  // copy the filter input selects, one pair a filter, since each drives a wide mux
+  (* keep *) logic [NARROW-1:0] narrow_high_q;
+  (* keep *) logic [NARROW-1:0] narrow_across_q;
+  (* keep *) logic [WIDE-1:0]   wide_first_q;
+  (* keep *) logic [WIDE-1:0]   wide_second_q;
+
+  always_ff @(posedge clk) begin
+    narrow_high_q <= {NARROW{emit_q[1]}};
+    narrow_across_q <= {NARROW{emit_q[2]}};
+    wide_first_q <= {WIDE{emit_q[2]}};
+    wide_second_q <= {WIDE{emit_q[3]}};
+  end
+
   // gate each register group
   logic       line_clk;
   logic       narrow_clk;
@@ -141,9 +154,9 @@ module rru_interp (
   always_comb begin
     for (int f = 0; f < NARROW; f++) begin
       for (int t = 0; t < 6; t++) begin
-        if (emit_q[3]) begin
+        if (narrow_across_q[f]) begin
           narrow_in[f][t] = line_q[2][f+t];
-        end else if (emit_q[2] && f < 5) begin
+        end else if (narrow_high_q[f] && f < 5) begin
           narrow_in[f][t] = line_q[t][17+f];
         end else begin
           narrow_in[f][t] = line_q[t][f];
@@ -213,9 +226,9 @@ module rru_interp (
   always_comb begin
     for (int w = 0; w < WIDE; w++) begin
       for (int t = 0; t < 6; t++) begin
-        if (emit_q[3]) begin
+        if (wide_first_q[w]) begin
           wide_in[w][t] = vert[w+t];
-        end else if (emit_q[4] || w == WIDE - 1) begin
+        end else if (wide_second_q[w] || w == WIDE - 1) begin
           wide_in[w][t] = vert[6+w+t];
         end else begin
           wide_in[w][t] = vert[12+w+t];
