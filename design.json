@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",

@@ -1110,6 +1110,19 @@ module rru_tb;
     sweep_crossing();
   endtask
 
+  // lambda entries first, then each bank's tiles, frame size and threshold
+  function automatic logic [11:0] table_address(int index);
+    int entry;
+    if (index < 52) return REG_LAMBDA + 12'(index);
+    entry = (index - 52) % 50;
+    return bank_base((index - 52) / 50) + (entry < 48 ? 12'(4 * (entry / 3) + entry % 3) : 12'(8'h40 + entry - 48));
+  endfunction
+
+  function automatic logic [31:0] table_pattern(logic [11:0] address, int pass);
+    logic [31:0] pattern = xorshift(32'h6d2b_79f5 ^ {20'd0, address});
+    return pass == 0 ? 32'hffff_ffff : pass == 1 ? pattern : ~pattern;
+  endfunction
+
   task automatic run_ring();
     logic [31:0] values [0:11];
     logic [2:0]  status [0:11];
@@ -1124,27 +1137,16 @@ module rru_tb;
     reg_read(REG_COMMIT, 32'h0);
     reg_read(REG_CLEAR, 32'h0);
 
-    // every register keeps its own bits
-    reg_write(REG_LAMBDA, 32'hffff_ffff, ST_OK);
-    reg_read(REG_LAMBDA, 32'h0000_0fff);
-    reg_write(REG_LAMBDA + 12'd51, 32'h0000_0abc, ST_OK);
-    reg_read(REG_LAMBDA + 12'd51, 32'h0000_0abc);
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int tile = 0; tile < 16; tile += 15) begin
-        for (int entry = 0; entry < 3; entry++) begin
-          logic [11:0] address = bank_base(bank) + 12'(4 * tile + entry);
-          reg_write(address, 32'hffff_ffff, ST_OK);
-          reg_read(address, register_mask(address));
-          reg_write(address, 32'h1357_9bdf ^ address, ST_OK);
-          reg_read(address, (32'h1357_9bdf ^ address) & register_mask(address));
-        end
+    // write every register, in both orders, then read them all back, so that a write cannot reach a neighbour
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int i = 0; i < 152; i++) begin
+        logic [11:0] address = table_address(pass == 1 ? 151 - i : i);
+        reg_write(address, table_pattern(address, pass), ST_OK);
       end
-      reg_write(bank_base(bank) + 12'h40, 32'hffff_ffff, ST_OK);
-      reg_read(bank_base(bank) + 12'h40, 32'h0000_ffff);
-      reg_write(bank_base(bank) + 12'h41, 32'hffff_ffff, ST_OK);
-      reg_read(bank_base(bank) + 12'h41, 32'h0000_3fff);
+      for (int i = 0; i < 152; i++)
+        reg_read(table_address(i), table_pattern(table_address(i), pass) & register_mask(table_address(i)));
+      note($sformatf("all table registers written and read back, pass %0d", pass));
     end
-    note("register widths checked");
 
     // addresses with no register
     begin
