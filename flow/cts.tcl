@@ -42,9 +42,15 @@ proc ungated {net port} {
   return 0
 }
 
-# Hang each SRAM's clock pin on the ungated leaf net of its register tree
-# that has the nearest register. A leaf buffer itself can stand far from
-# the macro's clock pin, while its registers reach up to it.
+# Hang each SRAM on the register tree. Its clock pin stands at a corner of
+# the macro, often 50 um and more from the nearest register, so a wire from
+# a leaf net would clock it well after the registers. Instead a buffer at
+# the pin is fed from the net one level above the leaf whose register lies
+# nearest, and stands in for the leaf buffer. Only leaves that reach the
+# port through tree buffers alone count, so no SRAM ends up behind a gate.
+set dbu [$block getDefUnits]
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+set count 0
 dict for {pin net_name} $sram_pins {
   set clock {}
   foreach candidate [all_clocks] {
@@ -77,7 +83,7 @@ dict for {pin net_name} $sram_pins {
       lassign [[$load getInst] getLocation] sink_x sink_y
       set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
       if {$nearest eq "" || $distance < $best} {
-        set nearest $net
+        set nearest $inst
         set best $distance
       }
     }
@@ -85,13 +91,26 @@ dict for {pin net_name} $sram_pins {
   if {$nearest eq ""} {
     fail "no leaf of the $net_name tree for [[$pin getInst] getName]"
   }
-  $pin connect $nearest
-  puts [format "cts: %s/clk on %s, its nearest register %.1f um away" [[$pin getInst] getName] \
-    [$nearest getName] [expr {double($best) / [$block getDefUnits]}]]
-}
 
-# Buffer the long wires that the SRAMs added to their leaves
-repair_clock_nets
+  # Place the buffer outside the macro's halo, beside its clock pin
+  set parent [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
+  set net [odb::dbNet_create $block sram_clock_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set macro [[$pin getInst] getBBox]
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  set buffer_x [expr {$x < ([$macro xMin] + [$macro xMax]) / 2 ? [$macro xMin] - $halo - [$buffer_master getWidth] : [$macro xMax] + $halo}]
+  $buffer setLocation $buffer_x [expr {min($y, [$macro yMax] - [$buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/clk on %s behind %s, whose nearest register is %.1f um away" \
+    [[$pin getInst] getName] [$buffer getName] [$parent getName] [expr {double($best) / $dbu}]]
+  incr count
+}
+global_connect
+detailed_placement
 
 # Read the SDC again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
