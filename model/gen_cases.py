@@ -324,6 +324,9 @@ def frames_s0():
     seg.read(0x205, wait=mid_a, spare=0x5A5)
     seg.read(0x103, wait=mid_a)
     seg.commit(1, wait=mid_a)
+
+    # refuse a write to the committed bank before any frame binds it
+    seg.write(m.BANK_BASE[1] + m.BANK_THRESHOLD, 77, wait=mid_a)
     first_b = seg.frame(bank_b, 40, smooth_vectors(302, (-60, 8), intra={(1, 1, 0)}),
                         MovingPicture(3002, 8, 5))
 
