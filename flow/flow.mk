@@ -69,7 +69,7 @@ stage_db = $(FLOW_DIR)/$(1)/$(call stage_name,$(1)).odb
 # Time and peak memory of each stage, in its folder
 TIMED = /usr/bin/time -f "elapsed_s %e peak_kb %M" -o
 
-.PHONY: layout layout-global layout-cts layout-route layout-final layout-eco layout-from layout-check layout-clean
+.PHONY: layout layout-global layout-cts layout-route layout-final layout-eco layout-from layout-summary layout-check layout-clean
 
 layout: $(call stage_db,place)
 
@@ -91,11 +91,15 @@ layout-from:
 	done; true
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(if $(filter $(STAGE),$(ROUTE_STAGES)),layout-final,layout)
 
+# Time, memory, slack, congestion, violations and size of each stage run so far
+layout-summary:
+	@python3 flow/summary.py --flow-dir $(FLOW_DIR)
+
 layout-check: $(call stage_db,place)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/rru_placed.def --platform $(PLATFORM_DIR)
 
 layout-clean:
-	rm -rf $(foreach stage,$(LAYOUT_STAGES),$(FLOW_DIR)/$(stage))
+	rm -rf $(foreach stage,$(LAYOUT_STAGES) eco,$(FLOW_DIR)/$(stage))
 
 $(call stage_db,floorplan): flow/floorplan.tcl flow/floorplan.py flow/setup.tcl $(NETLIST) $(SDC_FILE)
 	mkdir -p $(FLOW_DIR)/floorplan
