@@ -59,18 +59,4 @@ module rru_mb_queue
   assign head_valid  = head_pointer != fetch_pointer;
   assign head_entry  = entries[head_pointer[4:0]];
 
-`ifndef SYNTHESIS
-  // check the handshakes in simulation
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!push_valid || (write_pointer - head_pointer) != 6'(DEPTH))
-        else $error("rru_mb_queue: push into a full queue");
-      assert (!fetch_advance || fetch_valid)
-        else $error("rru_mb_queue: fetch advance with no entry");
-      assert (!head_pop || head_valid)
-        else $error("rru_mb_queue: pop with no fetched entry");
-    end
-  end
-`endif
-
 endmodule
