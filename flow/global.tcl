@@ -22,6 +22,7 @@ global_placement -incremental {*}$place_options
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports
+hold_port_buffers
 repair_design
 global_connect
 

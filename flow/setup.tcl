@@ -170,6 +170,29 @@ proc report_setup {label} {
     $label $wns $tns $group_wns $group_tns]
 }
 
+# Keep the buffer at each port. Timing repair removes buffers that it
+# finds slow, and sign-off wants one between every switching port and its
+# logic, so the net between a port and its lone buffer is set dont_touch.
+proc hold_port_buffers {} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      $net setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "port buffers: $held held"
+}
+
 # Module of a pin: its instance's hierarchy without the leaf
 proc pin_module {pin} {
   set name [get_full_name $pin]

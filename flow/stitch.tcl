@@ -114,6 +114,13 @@ proc clear_driver {net} {
   }
 }
 
+# Release the scan ports' nets, which the port buffers' hold covers, for rewiring
+foreach bterm [$block getBTerms] {
+  if {[string match scan_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    [$bterm getNet] setDoNotTouch 0
+  }
+}
+
 # Chain each list from scan_in to scan_out, QN to SI
 set chains [open $chain_list]
 while {[gets $chains line] >= 0} {
@@ -156,6 +163,7 @@ dict for {name flop} $scan_flops {
 
 # Buffer the new chain nets
 estimate_parasitics -placement
+hold_port_buffers
 repair_design
 global_connect
 
