@@ -12,6 +12,13 @@ set_case_analysis 1 [get_ports scan_en]
 # Hold test mode high, which hands each domain reset to its pin.
 set_case_analysis 1 [get_ports test_mode]
 
+# clock gates
+# Hold every gate's enable high, which is how scan enable leaves each gate while shifting. The timer
+# takes a gate whose enable synthesis tied low (register file row 11, never written) as closed even
+# with SE high, and would leave that row unclocked and the chain flops after it unconstrained.
+set clock_gates [get_cells -filter "ref_name =~ ICGx*" *]
+set_case_analysis 1 [get_pins -of_objects $clock_gates -filter "direction == input && name == ENA"]
+
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
