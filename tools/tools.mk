@@ -85,6 +85,27 @@ sim-synth: $(SIM_CELLS) $(SYNTH_NETLIST)
 	poppy sim --timescale 1ns/1ps -nospecify rtl/rru_pkg.sv $(SYNTH_NETLIST) $(MACRO_MODELS) $(BENCH_FILES) \
 	  -v $(SIM_CELLS) --top $(BENCH_TOP) $(PLUSARGS) +period_ns=$(PERIOD_NS)
 
+# reset from an unknown state, in four states
+RESET_BENCH := tests/reset_x_tb.sv
+
+reset-x: $(SIM_CELLS)
+	@echo "reset-x: both resets at their minimum lengths from an unknown state"
+	poppy sim --timescale 1ns/1ps $(RTL_FILES) $(MACRO_MODELS) $(RESET_BENCH) -v $(SIM_CELLS) --top reset_x_tb
+
+# scan shift through the chains of the stitched layout netlist
+SCAN_NETLIST ?= build/rru/place/rru_placed.v
+SCAN_DIR := $(SIM_DIR)/scan
+SCAN_BENCH := tests/scan_shift_tb.sv
+
+# Drop the cells without pins (taps, fill) from a copy of the netlist, since they have no simulation model.
+scan-shift: $(SIM_CELLS) $(SCAN_NETLIST)
+	@echo "scan-shift: every chain of $(SCAN_NETLIST) with scan_en and test_mode high"
+	@mkdir -p $(SCAN_DIR)
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --args $(SCAN_DIR)/chains.args
+	@grep -vE '^ *\w+ +\S+ +\(\);$$' $(SCAN_NETLIST) > $(SCAN_DIR)/rru_scan.v
+	poppy sim --timescale 1ns/1ps -nospecify $(SCAN_DIR)/rru_scan.v $(MACRO_MODELS) $(SCAN_BENCH) \
+	  -v $(SIM_CELLS) --top scan_shift_tb -f $(SCAN_DIR)/chains.args
+
 # equivalence of the layout netlist with the RTL
 EQ_NETLIST ?= build/rru/place/rru_placed.v
 EQ_DIR := build/rru/eqcheck
@@ -105,4 +126,4 @@ eqcheck: $(SYNTH_NETLIST)
 	@cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; test $$status -eq 0 || { echo "eqcheck: exit $$status, not proved"; exit 1; }
 
-.PHONY: synth synth-counts sim sim-synth eqcheck FORCE
+.PHONY: synth synth-counts sim sim-synth reset-x scan-shift eqcheck FORCE
