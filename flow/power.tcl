@@ -16,14 +16,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core_grid -layer M9 -width 0.4 -spacing 5.0 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core_grid -layer M9 -width 0.4 -spacing 2.3 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid core_grid -layers {M1 M2}
 
 # Space the cuts for V6 and V8, which pdngen packs too closely for the kit's rules
 add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch 0.114
 
 # Reach the SRAMs' M4 supply pins through M5 and M8 straps over each macro.
-# The M9 pitch is below the narrowest macro with its halo, so M8 meets both nets.
+# The M8 straps join only the M9 straps over the macro itself, not those in
+# its halo, so the M9 pitch of 5.4 um puts straps of both nets over the
+# narrowest SRAM (8.36 um). At 10.8 um the two fakeram7_256x32 met VSS in
+# the halo alone, and their VSS hung on one M8 strap and the thin M5 straps.
 define_pdn_grid -name sram_grid -macro -cells $macro_masters -voltage_domains CORE \
   -halo {2.16 2.16 2.16 2.16}
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.24 -pitch 2.16 -offset 0.6
