@@ -1,0 +1,43 @@
+# Cornwallite-RRU
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/rru.toml
+CHECK_DIR := build/rru/checks
+
+.PHONY: test model-test cases cases-check bench-check early place-check signoff lock
+
+# reference model and cases
+model-test:
+	@echo "model-test: reference model self-checks"
+	python3 -m unittest -q model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+cases-check:
+	@echo "cases-check: committed cases against a fresh generation"
+	python3 model/gen_cases.py --check
+
+# sign-off checks of the sources
+lock:
+	signoff lock
+
+bench-check:
+	@echo "bench-check: lock, design and bench"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# sign-off constraints check on the placed layout
+early: layout
+	@echo "early: constraints and taps of the placed layout"
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/rru_placed.def --out build/signoff/early
+
+place-check: layout-check
+
+# everything that CI runs
+test: model-test cases-check bench-check layout eqcheck early place-check
+	@echo "test: all steps passed"
