@@ -427,6 +427,45 @@ def layouts_s0():
     return seg
 
 
+def mosaic_bank():
+    # Sixteen 3 x 3 tiles on a pitch of 4, numbered in a serpentine, so that every tile has a
+    # background gap on each side, two at the frame edge, and a centre outside every other band.
+    scales = (1024, 768, 1536, 1024, 2048, 512, 1024, 3072, 768, 1024, 1536, 4095, 1024, 2048, 512, 768)
+    tiles = [None] * 16
+    for row in range(4):
+        for column in range(4):
+            number = 4 * row + (column if row % 2 == 0 else 3 - column)
+            x0, y0 = 4 * column + 2, 4 * row + 2
+            entry = tile(x0, y0, x0 + 2, y0 + 2, scale=scales[number], base=64 * column)
+            # give a few tiles source columns and rows that no output row reads
+            if number in (3, 9):
+                entry.src_w += 1
+            if number in (6, 12):
+                entry.src_h += 1
+            # let one stacked tile only partly overlap the range above it
+            if number == 11:
+                entry.ring_base = 64 * column + 4
+            tiles[number] = entry
+    return layout(19, 19, 20, *tiles)
+
+
+def layouts_s1():
+    seg = Segment("layouts", "s1")
+    bank = mosaic_bank()
+    lambdas = lambda_table()
+    # set bit 8 of the lambda that the frame binds
+    lambdas[33] |= 0x100
+    seg.write_bank(1, bank)
+    seg.write_lambdas(lambdas)
+    seg.commit(1)
+    base = {number: (-60 + 9 * number, 40 - 7 * number) for number in range(16)}
+    jumps = {(1, 1, 1): (25, 0), (5, 2, 2): (0, -21), (8, 0, 1): (0, 30), (10, 1, 1): (-22, 0),
+             (13, 1, 0): (21, 21), (15, 1, 1): (0, 26)}
+    vectors = smooth_vectors(511, base, spread=4, intra={(2, 0, 0), (7, 0, 0), (14, 3, 3)}, jumps=jumps)
+    seg.frame(bank, 33, vectors, MovingPicture(5101, 19, 19))
+    return seg
+
+
 def reset_bank():
     return layout(8, 6, 20,
                   tile(0, 0, 3, 5, base=0),
@@ -452,7 +491,7 @@ def reset_post(tables):
     return seg
 
 
-SEGMENTS = [basic_s0, workload_s0, frames_s0, ties_s0, layouts_s0, reset_pre, reset_post]
+SEGMENTS = [basic_s0, workload_s0, frames_s0, ties_s0, layouts_s0, layouts_s1, reset_pre, reset_post]
 
 
 # Files
