@@ -905,6 +905,14 @@ module rru_tb;
     if (passed_pairs == 0) fail("the workload has no consecutive passed decisions in an unscaled tile to time");
   endtask
 
+  // the layouts case, then the mosaic of all sixteen tiles after a core reset
+  task automatic run_layouts();
+    play_segment("layouts/s0");
+    core_reset_fall();
+    core_reset_rise(30);
+    play_segment("layouts/s1");
+  endtask
+
   task automatic run_stalls();
     stalls = 1'b1;
     play_segment(seed % 2 == 1 ? "basic/s0" : "layouts/s0");
@@ -1331,7 +1339,7 @@ module rru_tb;
       "frames":     play_segment("frames/s0");
       "ring":       run_ring();
       "ties":       play_segment("ties/s0");
-      "layouts":    play_segment("layouts/s0");
+      "layouts":    run_layouts();
       "errors":     run_errors();
       default:      fail($sformatf("no test named %s", test_name));
     endcase
