@@ -42,12 +42,11 @@ proc ungated {net port} {
   return 0
 }
 
-# Hang each SRAM on the register tree. Its clock pin stands at a corner of
-# the macro, often 50 um and more from the nearest register, so a wire from
-# a leaf net would clock it well after the registers. Instead a buffer at
-# the pin is fed from the net one level above the leaf whose register lies
-# nearest, and stands in for the leaf buffer. Only leaves that reach the
-# port through tree buffers alone count, so no SRAM ends up behind a gate.
+# Hang each SRAM on the register tree. Its clock pin sits at a corner of
+# the macro, often 50 um or more from the nearest register, and a wire from
+# a leaf net clocked it 100 to 200 ps late. So a buffer beside the pin is
+# fed from the net above the leaf whose register lies nearest, in place of
+# the leaf buffer. Only ungated leaves count.
 set dbu [$block getDefUnits]
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
 set count 0
@@ -102,7 +101,11 @@ dict for {pin net_name} $sram_pins {
   $pin connect $net
   set macro [[$pin getInst] getBBox]
   set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-  set buffer_x [expr {$x < ([$macro xMin] + [$macro xMax]) / 2 ? [$macro xMin] - $halo - [$buffer_master getWidth] : [$macro xMax] + $halo}]
+  if {$x < ([$macro xMin] + [$macro xMax]) / 2} {
+    set buffer_x [expr {[$macro xMin] - $halo - [$buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro xMax] + $halo}]
+  }
   $buffer setLocation $buffer_x [expr {min($y, [$macro yMax] - [$buffer_master getHeight])}]
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s/clk on %s behind %s, whose nearest register is %.1f um away" \
@@ -132,6 +135,7 @@ estimate_parasitics -placement
 check_supply_pins
 check_constraints
 report_timing $stage timing {slow fast}
+file delete $flow_dir/$stage/clock.txt
 foreach corner {slow fast} {
   report_clock_latency -corner $corner >> $flow_dir/$stage/clock.txt
   report_clock_skew -corner $corner >> $flow_dir/$stage/clock.txt

@@ -16,6 +16,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner [stage_file $stage spef]
 }
 report_timing $stage timing {slow fast}
+file delete $flow_dir/$stage/clock.txt
 foreach corner {slow fast} {
   report_clock_latency -corner $corner >> $flow_dir/$stage/clock.txt
   report_clock_skew -corner $corner >> $flow_dir/$stage/clock.txt

@@ -10,7 +10,8 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $flow_dir/$stage/congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $flow_dir/$stage/congestion.rpt \
+  -verbose
 estimate_parasitics -global_routing
 report_timing $stage before_repair {slow fast}
 
