@@ -110,8 +110,16 @@ scan-shift: $(SIM_CELLS) $(SCAN_NETLIST)
 EQ_NETLIST ?= build/rru/place/rru_placed.v
 EQ_DIR := build/rru/eqcheck
 
+# Stop the proof after EQ_WALL seconds. The placed netlist proves in about 30 s, while one laid out
+# from older RTL searched for 8 minutes and ended with no answer.
+EQ_WALL ?= 300
+
+# Refuse a netlist older than the synthesis, since the reference is always the current RTL.
 eqcheck: $(SYNTH_NETLIST)
 	@echo "eqcheck: $(EQ_NETLIST) against the RTL, scan held off"
+	@test -f $(EQ_NETLIST) || { echo "eqcheck: no netlist at $(EQ_NETLIST)"; exit 1; }
+	@test ! $(SYNTH_NETLIST) -nt $(EQ_NETLIST) \
+	  || { echo "eqcheck: $(EQ_NETLIST) is older than $(SYNTH_NETLIST), lay it out again first"; exit 1; }
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/ref
 	@echo "eqcheck: reference of the RTL"
@@ -121,7 +129,7 @@ eqcheck: $(SYNTH_NETLIST)
 	@python3 tools/eqcheck_job.py --netlist $(EQ_NETLIST) --reference $(EQ_DIR)/ref/rru_ref.v \
 	  --findings $(EQ_DIR)/ref/findings.txt \
 	  --stages $(SYNTH_DIR)/stages --out $(EQ_DIR) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
-	  --remove-port scan_out --hold scan_en=0 --hold test_mode=0 --threads $(TOOL_THREADS)
+	  --remove-port scan_out --hold scan_en=0 --hold test_mode=0 --threads $(TOOL_THREADS) --wall $(EQ_WALL)
 	@echo "eqcheck: proving, log in $(EQ_DIR)/run.log"
 	@cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; test $$status -eq 0 || { echo "eqcheck: exit $$status, not proved"; exit 1; }
