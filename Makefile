@@ -28,8 +28,8 @@ lock:
 	signoff lock
 
 bench-check:
-	@echo "bench-check: lock, design and bench"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	@echo "bench-check: lock, design, bench, coverage and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bench
 
 # sign-off constraints check on the placed layout
 early: layout
@@ -39,5 +39,5 @@ early: layout
 place-check: layout-check
 
 # everything that CI runs
-test: model-test cases-check bench-check layout eqcheck early place-check
+test: model-test cases-check bench-check reset-x layout eqcheck scan-shift early place-check
 	@echo "test: all steps passed"

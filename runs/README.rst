@@ -29,3 +29,14 @@ cause and the fix. Slack is setup slack at the SS corner unless a column says ot
      - 68,855 / 72,278
      - 18,646 / 19,219
      - 001_first_synthesis.rst
+   * - 002 first placement with scan and repair
+     - 8322a00
+     - detailed placement
+     - +16.7
+     - 0
+     - n/a (ideal clocks)
+     - n/a
+     - n/a
+     - 82,025
+     - n/a
+     - 002_first_placement.rst
