@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
