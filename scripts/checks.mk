@@ -1,0 +1,18 @@
+# Own layout checks
+
+REPORT_DIR := build/rru/report
+REPORT_THREADS ?= 4
+
+# SLVT share, core_clk insertion and skew, and regfile slack at SS and FF of the routed layout
+layout-report:
+	@echo "layout-report: routed layout with its extracted parasitics"
+	python3 scripts/layout_check.py --def build/rru/final/rru.def --spef build/rru/final/rru.spef \
+	  --out $(REPORT_DIR)/final --threads $(REPORT_THREADS)
+
+# The same on the placed layout, with wires estimated and the clock tree still ideal
+layout-report-placed:
+	@echo "layout-report-placed: placed layout, wires estimated"
+	python3 scripts/layout_check.py --def build/rru/place/rru_placed.def --out $(REPORT_DIR)/place \
+	  --threads $(REPORT_THREADS)
+
+.PHONY: layout-report layout-report-placed
