@@ -14,8 +14,8 @@ set_case_analysis 1 [get_ports test_mode]
 
 # clock gates
 # Hold every gate's enable high, which is how scan enable leaves each gate while shifting. The timer
-# takes a gate whose enable synthesis tied low (register file row 11, never written) as closed even
-# with SE high, and would leave that row unclocked and the chain flops after it unconstrained.
+# takes a gate whose enable synthesis tied low as closed even with SE high, which once left a
+# register file row unclocked and 179 chain inputs after it unconstrained.
 set clock_gates [get_cells -filter "ref_name =~ ICGx*" *]
 set_case_analysis 1 [get_pins -of_objects $clock_gates -filter "direction == input && name == ENA"]
 
