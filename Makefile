@@ -5,11 +5,12 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/rru.toml
 CHECK_DIR := build/rru/checks
 
-.PHONY: test model-test cases cases-check bench-check early place-check signoff lock
+.PHONY: test model-test cases cases-check bench-check early place-check signoff signoff-own lock
 
 # reference model and cases
 model-test:
@@ -41,3 +42,12 @@ place-check: layout-check
 # everything that CI runs
 test: model-test cases-check bench-check reset-x layout eqcheck scan-shift early place-check
 	@echo "test: all steps passed"
+
+# whole sign-off from a clean checkout: layout to GDS, the command, then the project's own checks
+signoff: layout-final
+	@echo "signoff: the whole sign-off run on $(FLOW_DIR)/final"
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/rru
+	$(MAKE) signoff-own
+
+signoff-own: reset-x scan-shift layout-check layout-report
+	@echo "signoff-own: the project's own checks passed"
