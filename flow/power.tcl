@@ -30,7 +30,9 @@ add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch 0.114
 define_pdn_grid -name sram_grid -macro -cells $macro_masters -voltage_domains CORE \
   -halo {2.16 2.16 2.16 2.16}
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.24 -pitch 2.16 -offset 0.6
-add_pdn_stripe -grid sram_grid -layer M8 -width 0.8 -spacing 0.8 -pitch 5.4 -offset 1.0
+# Keep the M8 straps at 0.544 um. The stacked vias from M5 take the strap's
+# width into their M6 pads, and the kit allows M6 no wider than 0.64 um.
+add_pdn_stripe -grid sram_grid -layer M8 -width 0.544 -spacing 0.8 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid sram_grid -layers {M8 M9} -cut_pitch 0.114
