@@ -13,7 +13,7 @@ export NUM_CORES ?= 8
 
 # Floorplan
 export CORE_UTILIZATION ?= 0.5
-export FLOORPLAN_BOX ?=
+export FLOORPLAN_BOX ?= 291.6 181.44
 export MACRO_HALO ?= 2.16
 export ROW_MIN_WIDTH ?= 2
 
