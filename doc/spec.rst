@@ -337,10 +337,15 @@ Floorplan
 
 The outline is an L in a 1.6:1 bounding box. The northeast corner, 40% of the width and 50% of the
 height, is held by the reference cache's SRAM column and holds no rows, cells, pins or wires of this
-block. With 7,000 to 8,000 um2 of standard cells and 8,028 um2 of macros, 50% utilization of the L
-gives a box of about 250 x 156 um, with the notch above y = 78 and east of x = 150. Utilization is
+block. The plan estimated 7,000 to 8,000 um2 of standard cells, which with 8,028 um2 of macros
+would have given a box of about 250 x 156 um at 50% utilization of the L. Utilization is
 standard cells plus macros over the L's core area. The outline is fixed from the scan netlist at RTL
 freeze.
+
+The RTL is frozen at commit b217a7d. At 50% utilization of the L, the scan netlist gives a frozen
+box of 291.6 x 181.44 um (52,907.9 um2), with the notch above y = 90.72 um and east of
+x = 174.96 um, and an L core of 40,301.5 um2. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 =======================  ==================================================================
 Region                   Contents
