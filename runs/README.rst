@@ -40,3 +40,25 @@ cause and the fix. Slack is setup slack at the SS corner unless a column says ot
      - 82,025
      - n/a
      - 002_first_placement.rst
+   * - 003 first whole sign-off
+     - 2d6fe7e RTL
+     - GDS, sign-off FAIL (drc, record)
+     - +52.8
+     - 0
+     - +7.8
+     - 0
+     - 81 (M6.W.2)
+     - 86,306
+     - 13,375
+     - 003_first_signoff.rst
+   * - 004 whole sign-off of the frozen design
+     - b217a7d
+     - GDS, SIGNOFF PASS
+     - +22.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 82,198
+     - 13,477
+     - 004_signoff_frozen.rst
