@@ -85,27 +85,29 @@ Plan review
      - serious
      - ``LANES`` is 3 or 4, whichever comes nearer 50,000 cells as placed, and the size table counts
        the hold buffers.
-     - first synthesis and placement (cell counts in the README)
+     - runs 001 and 002 (cell counts and the choice of three lanes)
    * - 10
      - The lane pipeline used all six stages, so adding a stage to a slow register-file read would
        break the six-cycle limit.
      - serious
      - The read is split into decode and mux stages from the start, and the column select is merged
        with the absolute differences. No stage may be added.
-     - placed timing of the ``regfile`` group; bench assertion of the six-cycle latency
+     - ``regfile`` group slack in runs 002 and 004; the six stages are fixed in the lane's RTL,
+       and the top-level testbench cannot observe them from the ports
    * - 11
      - The register-to-register budget left out skew and most of the derate, and the pixel input
        has about 360 ps, not 443. A 14 x 12 multiply with rounding and clamp does not fit one cycle.
      - minor
      - Budgets restated in the specification. The scaler has three stages.
-     - placed timing at SS
+     - placed and routed timing at SS (runs 002 and 004)
    * - 12
      - With two write ports able to write any row, a gated row still needs a 2:1 select on each flop,
        so the claimed saving was not there.
      - minor
      - Rows 0 to 5 belong to port A and rows 6 to 11 to port B. Each row takes its port's data with
        no mux.
-     - bench assertion that each port writes only its rows; cell count of the file
+     - by construction, since the rows of each port take only that port's data; cell counts in
+       run 001
 
 Second review
 -------------
@@ -157,8 +159,8 @@ These cases were found by reading the plan and the requirements a second time.
      - serious
      - Two plain flops follow each reset synchronizer, and the second drives every synchronous
        reset. The minimum reset lengths include them.
-     - bench assertion on the reset timing of every valid and ready output; sign-off crossings
-       check of the reset chains
+     - bench assertion on the reset timing of every valid and ready output; the four-state reset
+       simulation; the sign-off crossings check of the reset chains (run 004)
    * - 18
      - A 2x2 grid at s = 0.5 leaves source row 44 unread. If it takes a ring row, that row is never
        freed and the intake hangs on the next tile.
