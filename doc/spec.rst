@@ -314,7 +314,7 @@ access that arrives while the previous crossing has not returned to idle gets th
 is not performed. Accesses to one node spaced by 16 ring cycles or more are never busy.
 
 Scan replaces every flop except those of the reset synchronizers with an SDFH scan flop. There are
-16 core chains of at most 900 flops and one ``ring_clk`` chain, stitched by placement after the first
+16 core chains, aimed at 900 flops each but balanced at about 1,100 (see Size), and one ``ring_clk`` chain, stitched by placement after the first
 global placement, with ``scan_en`` buffered as a tree. No chain ends on a synchronizer's first stage.
 Clock gates are ICG cells behind ``rru_clock_gate``, with their test enable on ``scan_en``. They gate
 the lanes, the interpolator, each register-file row and each table entry.
