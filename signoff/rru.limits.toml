@@ -107,3 +107,8 @@ max = 260
 [[goal]]
 figure = "bench_passthrough_mb_cycles"
 max = 4
+
+# frozen outline: the 291.6 x 181.44 um box that 50% starting utilization of the L gave at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 52908.0
