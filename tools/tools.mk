@@ -1,5 +1,14 @@
 # Synthesis, simulation and equivalence recipes
 
+# installed tools
+TOOLS_NEEDED := signoff verilator yosys openroad gatesyn laypnr poppy eqcheck
+
+tools-check:
+	@for tool in $(TOOLS_NEEDED); do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools-check: $(words $(TOOLS_NEEDED)) tools found"
+
 LANES ?= 3
 TOOL_THREADS ?= 4
 
@@ -108,21 +117,21 @@ scan-shift: $(SIM_CELLS) $(SCAN_NETLIST)
 
 # equivalence of the layout netlist with the RTL
 EQ_NETLIST ?= build/rru/place/rru_placed.v
-EQ_DIR := build/rru/eqcheck
+EQ_DIR := build/rru/equiv
 
 # Stop the proof after EQ_WALL seconds. The placed netlist proves in about 30 s, while one laid out
 # from older RTL searched for 8 minutes and ended with no answer.
 EQ_WALL ?= 300
 
 # Refuse a netlist older than the synthesis, since the reference is always the current RTL.
-eqcheck: $(SYNTH_NETLIST)
-	@echo "eqcheck: $(EQ_NETLIST) against the RTL, scan held off"
-	@test -f $(EQ_NETLIST) || { echo "eqcheck: no netlist at $(EQ_NETLIST)"; exit 1; }
+equiv: $(SYNTH_NETLIST)
+	@echo "equiv: $(EQ_NETLIST) against the RTL, scan held off"
+	@test -f $(EQ_NETLIST) || { echo "equiv: no netlist at $(EQ_NETLIST)"; exit 1; }
 	@test ! $(SYNTH_NETLIST) -nt $(EQ_NETLIST) \
-	  || { echo "eqcheck: $(EQ_NETLIST) is older than $(SYNTH_NETLIST), lay it out again first"; exit 1; }
+	  || { echo "equiv: $(EQ_NETLIST) is older than $(SYNTH_NETLIST), lay it out again first"; exit 1; }
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/ref
-	@echo "eqcheck: reference of the RTL"
+	@echo "equiv: reference of the RTL"
 	@gatesyn ref --top rru -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
 	  --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/rru_ref.v $(RTL_FILES) \
 	  > $(EQ_DIR)/ref/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref/ref.log; exit 1; }
@@ -130,8 +139,8 @@ eqcheck: $(SYNTH_NETLIST)
 	  --findings $(EQ_DIR)/ref/findings.txt \
 	  --stages $(SYNTH_DIR)/stages --out $(EQ_DIR) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
 	  --remove-port scan_out --hold scan_en=0 --hold test_mode=0 --threads $(TOOL_THREADS) --wall $(EQ_WALL)
-	@echo "eqcheck: proving, log in $(EQ_DIR)/run.log"
+	@echo "equiv: proving, log in $(EQ_DIR)/run.log"
 	@cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	  tail -5 run.log; test $$status -eq 0 || { echo "eqcheck: exit $$status, not proved"; exit 1; }
+	  tail -5 run.log; test $$status -eq 0 || { echo "equiv: exit $$status, not proved"; exit 1; }
 
-.PHONY: synth synth-counts sim sim-synth reset-x scan-shift eqcheck FORCE
+.PHONY: tools-check synth synth-counts sim sim-synth reset-x scan-shift equiv FORCE
