@@ -40,7 +40,7 @@ early: layout
 place-check: layout-check
 
 # everything that CI runs
-test: model-test cases-check bench-check reset-x layout eqcheck scan-shift early place-check
+test: tools-check model-test cases-check bench-check reset-x layout equiv scan-shift early place-check
 	@echo "test: all steps passed"
 
 # whole sign-off from a clean checkout: layout to GDS, the command, then the project's own checks
