@@ -350,14 +350,33 @@ review or a failing test.
 =======================  ==================================================================
 Region                   Contents
 =======================  ==================================================================
-lower band, east         window buffer under the notch's lower edge, pins facing west;
-                         reference stream registers along both inner edges; interpolator
-around the elbow         register file, the lanes south-west of it in a placement guide, the
-                         current-macroblock buffer west of the lanes with pins facing them
+under the inner corner   window buffer, pins facing west; the reference stream's registers in
+                         bands along both inner edges
+around the elbow         register file west of the window buffer and the lanes under it, in a
+                         placement guide; the current-macroblock buffer west of them with pins
+                         facing them; interpolator north of the corner
 upper arm and west       the vector ring, mode rings and output rows in facing pairs with
                          logic channels between them; intake, classifier, tables
 south centre             decision unit, output-row logic, decision and ring pins
 =======================  ==================================================================
+
+Each interface enters on the edge that the requirements give it. The reference stream is split over
+the notch's two inner edges by what the window buffer needs, since both halves of a beat are written
+in one word.
+
+=========================  ================================================================
+Edge                       Ports
+=========================  ================================================================
+west                       ``pix_*`` (lower half), ``si_*`` (upper half)
+south                      ``ring_*``, clocks, resets and scan ports, ``dec_*``
+notch, west edge           ``ref_tdata[255:128]`` from the corner up, then ``req_*``
+notch, lower edge          ``ref_tvalid``, ``ref_tready``, ``ref_tlast``, ``ref_tuser[15:0]`` and
+                           ``ref_tdata[127:0]``, from the corner east
+=========================  ================================================================
+
+The window buffer sits under the inner corner with its pins facing west. Each half's registers stay
+at its own edge, and both halves come down to the write pins on the corner's west side, so no bus
+turns the corner.
 
 The 84 um memories fit only west of the notch, where the full height is free. Macros are placed R0 or
 MY, so their M4 pins meet horizontal tracks. Pins use M4 and M6 on vertical edges and M5 and M7 on

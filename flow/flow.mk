@@ -15,6 +15,9 @@ export NUM_CORES ?= 8
 export CORE_UTILIZATION ?= 0.5
 export FLOORPLAN_BOX ?= 291.6 181.44
 export MACRO_HALO ?= 2.16
+# Shares of the notch's west and lower edges that the reference stream takes
+export REF_WEST_SHARE ?= 0.6
+export REF_SOUTH_SHARE ?= 0.55
 export ROW_MIN_WIDTH ?= 2
 
 # Cells
@@ -69,7 +72,7 @@ stage_db = $(FLOW_DIR)/$(1)/$(call stage_name,$(1)).odb
 # Time and peak memory of each stage, in its folder
 TIMED = /usr/bin/time -f "elapsed_s %e peak_kb %M" -o
 
-.PHONY: layout layout-global layout-cts layout-route layout-final layout-eco layout-from layout-summary layout-check layout-clean
+.PHONY: layout layout-global layout-cts layout-route layout-final layout-eco layout-from layout-summary layout-check layout-congestion layout-clean
 
 layout: $(call stage_db,place)
 
@@ -97,6 +100,13 @@ layout-summary:
 
 layout-check: $(call stage_db,place)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/rru_placed.def --platform $(PLATFORM_DIR)
+
+# Map of the global router's congested gcell edges, with the reference pins
+layout-congestion: $(call stage_db,grt)
+	python3 scripts/congestion_map.py --def $(FLOW_DIR)/grt/rru_grt.def \
+	  --lef $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --congestion $(FLOW_DIR)/grt/congestion_repaired.rpt --adjustments "$(LAYER_ADJUSTMENTS)" \
+	  --png $(FLOW_DIR)/grt/congestion.png
 
 layout-clean:
 	rm -rf $(foreach stage,$(LAYOUT_STAGES) eco,$(FLOW_DIR)/$(stage))

@@ -5,13 +5,18 @@ set stage global
 load_stage scan
 set block [ord::get_db_block]
 
-# Place once with the lane guide, then release it and refine. While a
-# region is defined the placer lets some other cells into the notch, and
-# the second pass pulls them out with the guided cells left near their places.
+# Place once with the guides, then release the lane guide and refine. While
+# a large region is defined the placer lets some other cells into the notch,
+# and the second pass pulls them out with the guided cells left near their
+# places. The reference registers' bands stay, so that neither half drifts
+# round the inner corner.
 set place_options [list -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)]
 global_placement {*}$place_options
 foreach region [$block getRegions] {
+  if {[$region getName] ne "lane_guide"} {
+    continue
+  }
   foreach inst [$region getRegionInsts] {
     $region removeInst $inst
   }

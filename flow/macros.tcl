@@ -62,10 +62,13 @@ set place(u_row_a) [list $x [grid_y [expr {$top - $height(u_row_a)}]] MY]
 set x [grid_x [expr {$x + $width(u_row_a) + $channel}]]
 set place(u_row_b) [list $x [grid_y [expr {$top - $height(u_row_b)}]] R0]
 
-# Window buffer flush east under the notch, pins west, with a band for
-# the reference registers between it and the notch's lower edge.
+# Window buffer under the inner corner, pins west. Both halves of the
+# reference stream come down to its write pins on the corner's west side,
+# the upper half from the notch's west edge and the lower half from a band
+# of registers between the buffer and the notch's lower edge.
 set band 12.0
-set place(u_win) [list [grid_x [expr {$core_x1 - $width(u_win)}]] \
+set pin_channel 6.0
+set place(u_win) [list [grid_x_up [expr {$notch_x + $pin_channel}]] \
   [grid_y [expr {$notch_y - $band - $height(u_win)}]] R0]
 
 # Current-macroblock buffer east of the west arm, pins east to the lanes.
@@ -89,32 +92,69 @@ check_macros
 # Clear rows under and around the macros
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(ROW_MIN_WIDTH)
 
-# Guide the register file and the lanes to the elbow
-if {$::env(PLACEMENT_GUIDE)} {
-  lassign $place(u_cur) cur_x cur_y
-  set lower [list [expr {$cur_x + $width(u_cur) + 2 * $halo}] $core_y0 \
-    [expr {[lindex $place(u_win) 0] - 2 * $halo}] $notch_y]
-  set upper [list [expr {$notch_x - 30.0}] [expr {$notch_y - 2 * $halo}] $notch_x \
-    [expr {min($notch_y + 30.0, $core_y1)}]]
-  set region [odb::dbRegion_create $block lane_guide]
+# Guide cells into a region during the first placement pass
+proc guide_region {name boxes insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  if {![llength $insts]} {
+    fail "the guide $name has no cells"
+  }
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  foreach box [list $lower $upper] {
+  foreach box $boxes {
     odb::dbBox_create $region {*}[lmap v $box { expr {round($v * $dbu)} }]
   }
-  set members 0
+  foreach inst $insts {
+    $region addInst $inst
+  }
+  puts [format "guide %s: %d cells in %s" $name [llength $insts] \
+    [join [lmap box $boxes { format "{%.1f %.1f %.1f %.1f}" {*}$box }] " and "]]
+}
+
+if {$::env(PLACEMENT_GUIDE)} {
+  # Sort the guided cells: the lanes and register file, and the two halves
+  # of the reference beat registers. Struct bits 145 to 272 of those hold
+  # ref_tdata[255:128].
+  set lane_cells {}
+  set upper {}
+  set lower {}
   foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_win_in\.(spare|head)\\?\[(\d+)\\?\]} $name -> register index]} {
+      if {$index >= 145} {
+        lappend upper $inst
+      } else {
+        lappend lower $inst
+      }
+      continue
+    }
     foreach pattern $::env(GUIDE_CELLS) {
-      if {[string match $pattern [$inst getName]]} {
-        $region addInst $inst
-        incr members
+      if {[string match $pattern $name]} {
+        lappend lane_cells $inst
         break
       }
     }
   }
-  puts [format "guide: %d cells in {%.1f %.1f %.1f %.1f} and {%.1f %.1f %.1f %.1f}" $members {*}$lower {*}$upper]
-  if {!$members} {
-    fail "the placement guide matches no cells ($::env(GUIDE_CELLS))"
+  if {[llength $upper] != 256 || [llength $lower] != 290} {
+    fail "expected 256 and 290 beat register bits, found [llength $upper] and [llength $lower]"
   }
+
+  # Put the register file and the lanes west of the window buffer and under it
+  lassign $place(u_cur) cur_x cur_y
+  lassign $place(u_win) win_x win_y
+  set west_x [expr {$cur_x + $width(u_cur) + 2 * $halo}]
+  set under [list $west_x $core_y0 $core_x1 [expr {$win_y - 2 * $halo}]]
+  set beside [list $west_x [expr {$win_y - 2 * $halo}] [expr {$win_x - 2 * $halo}] $notch_y]
+  guide_region lane_guide [list $under $beside] $lane_cells
+
+  # Keep each half's beat registers at its own edge of the notch
+  set edge_depth 12.0
+  set west_band [list [expr {$notch_x - $fp_inset - $edge_depth}] [expr {$notch_y - $fp_inset}] \
+    [expr {$notch_x - $fp_inset}] [expr {$notch_y + 60.0}]]
+  set south_band [list [expr {$notch_x - $fp_inset}] [expr {$win_y + $height(u_win) + 2 * $halo}] \
+    [expr {$notch_x + 70.0}] [expr {$notch_y - $fp_inset}]]
+  guide_region reference_west [list $west_band] $upper
+  guide_region reference_south [list $south_band] $lower
 }
 
 save_stage $stage

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -11,10 +12,16 @@ TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064), "M7"
 WIDTH = {"M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
 PIN_LENGTH = 0.3
 EDGE_MARGIN = 4.0
+# Shares of the notch's edges that the reference stream takes, from the corner
+REF_WEST_SHARE = float(os.environ.get("REF_WEST_SHARE", "0.6"))
+REF_SOUTH_SHARE = float(os.environ.get("REF_SOUTH_SHARE", "1.0"))
 
 # Interfaces in order along each edge (west edge bottom to top, south and
 # the notch's lower edge west to east, the notch's west edge bottom to top).
-# Each segment is a share of the edge's length.
+# Each segment is a share of the edge's length. A pattern may carry a range
+# of bits, which splits a bus over two edges.
+REF_LOWER = (r"ref_tdata\[\d+\]", 0, 127)
+REF_UPPER = (r"ref_tdata\[\d+\]", 128, 255)
 EDGES = {
     "west": [
         ((0.0, 0.5), ["pix_tvalid", "pix_tready", "pix_tlast", r"pix_tuser\[\d+\]", r"pix_tdata\[\d+\]"]),
@@ -27,12 +34,20 @@ EDGES = {
         ((0.52, 0.8), ["dec_valid", "dec_ready", r"dec_data\[\d+\]"]),
     ],
     "notch_west": [
-        ((0.0, 0.5), ["req_valid", "req_ready", r"req_data\[\d+\]"]),
+        ((0.0, REF_WEST_SHARE), [REF_UPPER]),
+        ((REF_WEST_SHARE + 0.05, 1.0), ["req_valid", "req_ready", r"req_data\[\d+\]"]),
     ],
     "notch_south": [
-        ((0.0, 1.0), ["ref_tvalid", "ref_tready", "ref_tlast", r"ref_tuser\[\d+\]", r"ref_tdata\[\d+\]"]),
+        ((0.0, REF_SOUTH_SHARE), ["ref_tvalid", "ref_tready", "ref_tlast", r"ref_tuser\[\d+\]", REF_LOWER]),
     ],
 }
+
+
+def matches(pattern, name):
+    if isinstance(pattern, tuple):
+        regex, low, high = pattern
+        return re.fullmatch(regex, name) is not None and low <= bit(name) <= high
+    return re.fullmatch(pattern, name) is not None
 
 
 def bit(name):
@@ -68,7 +83,7 @@ def place(ports, geometry):
         for (low, high), patterns in segments:
             names = []
             for pattern in patterns:
-                matched = sorted((p for p in left if re.fullmatch(pattern, p)), key=bit)
+                matched = sorted((p for p in left if matches(pattern, p)), key=bit)
                 names += matched
                 left -= set(matched)
             if not names:

@@ -243,6 +243,20 @@ proc report_timing {stage name {corners {}}} {
   }
   lappend summary [format "%s: regfile WNS %.1f ps TNS %.1f ps" $stage $group_wns $group_tns]
 
+  # Worst setup slack at each interface's input and output ports
+  foreach prefix {si pix ref req dec ring} {
+    set line [format "%s: %s_*" $stage $prefix]
+    foreach {direction from_to} {input -from output -to} {
+      set ports [get_ports -quiet ${prefix}_* -filter "direction == $direction"]
+      set paths [expr {[llength $ports] ? [find_timing_paths $from_to $ports -path_delay max \
+        -sort_by_slack -group_path_count 1] : {}}]
+      if {[llength $paths]} {
+        append line [format " %ss WNS %.1f ps" $direction [get_property [lindex $paths 0] slack]]
+      }
+    }
+    lappend summary $line
+  }
+
   # Count the failing endpoints by the modules at either end
   set pairs {}
   set failing [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 \

@@ -27,6 +27,14 @@ PORT_EDGES = [
 ]
 
 
+def port_edge(name):
+    for pattern, edge in PORT_EDGES:
+        match = re.fullmatch(pattern, name)
+        if match:
+            return edge(*match.groups()) if callable(edge) else edge
+    return None
+
+
 class Def:
     def __init__(self, path):
         text = open(path).read()
@@ -200,7 +208,7 @@ def main():
             if not shapes or any(layer != "M9" for layer, *_ in shapes):
                 fault("supply pin %s is not on M9" % name)
             continue
-        edge = next((e for pattern, e in PORT_EDGES if re.fullmatch(pattern, name)), None)
+        edge = port_edge(name)
         if edge is None or not shapes:
             fault("port %s has no pin or no edge" % name)
             continue
@@ -208,8 +216,8 @@ def main():
         on_edge = {
             "west": a == x0 and layer in PIN_LAYERS["vertical"],
             "south": b == y0 and layer in PIN_LAYERS["horizontal"],
-            "notch": (c == notch[0] and b >= notch[1] and layer in PIN_LAYERS["vertical"])
-                     or (d == notch[1] and a >= notch[0] and layer in PIN_LAYERS["horizontal"]),
+            "notch_west": c == notch[0] and b >= notch[1] and layer in PIN_LAYERS["vertical"],
+            "notch_south": d == notch[1] and a >= notch[0] and layer in PIN_LAYERS["horizontal"],
         }[edge]
         if not on_edge:
             fault("pin %s on %s at (%.3f %.3f) is not on the %s edge" % (name, layer, a / dbu, b / dbu, edge))
