@@ -19,10 +19,14 @@ CORE_CHAINS = 16
 CHAIN_MAX = 900
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 
-# Edge of every port, from the port table
+# Edge of every port, from the port table. The reference stream's upper
+# half enters on the notch's west edge, the rest of it on the lower edge.
+REF_WEST_BITS = range(128, 256)
 PORT_EDGES = [
     (r"(si|pix)_.*", "west"),
-    (r"(ref|req)_.*", "notch"),
+    (r"req_.*", "notch_west"),
+    (r"ref_tdata\[(\d+)\]", lambda bit: "notch_west" if int(bit) in REF_WEST_BITS else "notch_south"),
+    (r"ref_.*", "notch_south"),
     (r"(dec|ring|scan)_.*|core_clk|core_rst_n|ring_clk|ring_rst_n|test_mode", "south"),
 ]
 
