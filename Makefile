@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/rru.toml
