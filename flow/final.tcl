@@ -7,7 +7,17 @@ load_stage $::env(FINAL_INPUT) {slow fast}
 
 # Save before extraction, which drops the router's patches
 save_stage $stage
-write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] [stage_file $stage v]
+# Leave fill and taps out of the netlist. They have no Liberty view, so
+# they are named by their masters, not found as library cells.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only [stage_file $stage v]
 
 # Extract once and time both corners on it, since ASAP7 has one set of rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
