@@ -332,6 +332,12 @@ selects 16 of the 24 pixels.
 
 The register-file paths form the timing path group ``regfile`` and must close with the rest.
 
+Note that the search issues column offsets 0 to 4 only: dx + 2 for an integer candidate and 0 or 1
+for a half-pel one. The read select's inputs for offsets 5 to 8 are therefore never selected, and columns 20 to 23 of every row
+are written but never read. This is a known weakness of the frozen RTL, kept for this release. A
+synthesis of a copy with five offsets gave 67,192 cells and 17,922 registers against 68,986 and
+18,482 for the frozen RTL, that is 1,794 cells (about 2.6%) and 321.6 um2 of cell area less.
+
 Floorplan
 ---------
 
