@@ -62,3 +62,14 @@ cause and the fix. Slack is setup slack at the SS corner unless a column says ot
      - 82,198
      - 13,477
      - 004_signoff_frozen.rst
+   * - 005 reference stream on both inner edges, attempt B
+     - 54a4304
+     - GDS, sign-off slack and electrical
+     - +27.0
+     - 0
+     - +8.0
+     - 0
+     - 0 (router)
+     - 84,833 (flow)
+     - n/a
+     - 005_reference_split.rst
