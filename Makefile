@@ -50,5 +50,6 @@ signoff: layout-final
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/rru
 	$(MAKE) signoff-own
 
-signoff-own: reset-x scan-shift layout-check layout-report
+signoff-own: reset-x layout-check layout-check-final layout-report
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/final/rru.v
 	@echo "signoff-own: the project's own checks passed"

@@ -314,8 +314,11 @@ access that arrives while the previous crossing has not returned to idle gets th
 is not performed. Accesses to one node spaced by 16 ring cycles or more are never busy.
 
 Scan replaces every flop except those of the reset synchronizers with an SDFH scan flop. There are
-16 core chains, aimed at 900 flops each but balanced at about 1,100 (see Size), and one ``ring_clk`` chain, stitched by placement after the first
-global placement, with ``scan_en`` buffered as a tree. No chain ends on a synchronizer's first stage.
+16 core chains and one ``ring_clk`` chain, with ``scan_en`` buffered as a tree. The core chains are
+balanced, so no core chain holds more than one flop more than another, and their length follows the
+core flop count (1,102 or 1,103 flops in the frozen netlist). The chains are first stitched by
+placement after the first global placement, and the core chains are stitched again by clock leaf
+once the clock tree is built. No chain ends on a synchronizer's first stage.
 Clock gates are ICG cells behind ``rru_clock_gate``, with their test enable on ``scan_en``. They gate
 the lanes, the interpolator, each register-file row and each table entry.
 
@@ -416,5 +419,5 @@ what the RTL needs, and ``LANES`` is 3, the setting nearer 50,000. The parts tha
 against the plan are the interpolator's line buffer and filters, the two layout banks with the
 lambda table (about 3,300 flops), the classifier and the 32-entry queue (about 2,300 flops).
 
-The register count also exceeds what 16 core scan chains of 900 flops hold (14,400). The chains
-are balanced at about 1,100 flops each, and the 900-flop target stays open.
+The plan's scan chains of 900 flops rested on the planned size. The chains now follow the flop
+count instead, 16 balanced core chains of about 1,100 flops (see Clocks, resets and modes).

@@ -115,6 +115,235 @@ dict for {pin net_name} $sram_pins {
 global_connect
 detailed_placement
 
+# Re-stitch the core chains by clock leaf, the net on the CLK pins. A scan
+# hop between two leaves sees their skew and often takes hold buffers, while
+# one within a leaf rarely does. The ring chain and the port buffers stay.
+
+# Follow a chain net through buffers and inverters to the scan inputs and
+# scan outputs that it reaches
+proc chain_loads {net} {
+  set loads {}
+  if {$net eq "NULL"} {
+    return $loads
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* $master] && $pin eq "SI"} {
+      lappend loads [list flop $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+      lappend loads {*}[chain_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend loads [list port [$bterm getName]]
+    }
+  }
+  return $loads
+}
+
+# Trace every chain from scan_in to scan_out: a dict of flop lists
+proc trace_chains {count} {
+  set block [ord::get_db_block]
+  set chains {}
+  set seen {}
+  for {set index 0} {$index < $count} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    while 1 {
+      set loads [chain_loads $net]
+      if {[llength $loads] != 1} {
+        fail "chain $index reaches [llength $loads] scan inputs or outputs after [llength $flops] flops"
+      }
+      lassign [lindex $loads 0] kind load
+      if {$kind eq "port"} {
+        if {$load ne "scan_out\[$index\]"} {
+          fail "chain $index ends on $load"
+        }
+        break
+      }
+      if {[dict exists $seen [$load getName]]} {
+        fail "chain $index reaches [$load getName] a second time"
+      }
+      dict set seen [$load getName] $index
+      lappend flops $load
+      set net [[$load findITerm QN] getNet]
+    }
+    dict set chains $index $flops
+  }
+  return $chains
+}
+
+# Count the neighbours in a chain whose CLK pins sit on different nets
+proc leaf_hops {flops} {
+  set hops 0
+  set previous {}
+  foreach flop $flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr hops
+    }
+    set previous $leaf
+  }
+  return $hops
+}
+
+# Find the driver of a net, looking through buffers and inverters
+proc source_instance {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+set core_chains $::env(SCAN_CHAINS)
+set chains [trace_chains [expr {$core_chains + 1}]]
+set ring_flops {}
+foreach flop [dict get $chains $core_chains] {
+  dict set ring_flops [$flop getName] 1
+}
+set hops_before 0
+for {set index 0} {$index < $core_chains} {incr index} {
+  incr hops_before [leaf_hops [dict get $chains $index]]
+}
+
+# List the core flops with their leaves for the chain script, marking each
+# that samples a ring register directly, the first stage of a synchronizer
+set falling {}
+foreach cell [all_registers -fall_clock [get_clocks $::env(SCAN_CLOCK)] -edge_triggered] {
+  dict set falling [[sta::sta_to_db_inst $cell] getName] 1
+}
+set core_flops {}
+set flop_list $flow_dir/$stage/flops.csv
+set out [open $flop_list w]
+puts $out "name,x,y,domain,edge,crossing,leaf"
+for {set index 0} {$index < $core_chains} {incr index} {
+  foreach flop [dict get $chains $index] {
+    set name [$flop getName]
+    dict set core_flops $name $flop
+    set driver [source_instance [[$flop findITerm D] getNet]]
+    set crossing [expr {$driver ne "NULL" && [dict exists $ring_flops [$driver getName]]}]
+    set box [$flop getBBox]
+    puts $out [format "%s,%.3f,%.3f,%s,%s,%d,%s" $name \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+      $::env(SCAN_CLOCK) [expr {[dict exists $falling $name] ? "fall" : "rise"}] $crossing \
+      [[[$flop findITerm CLK] getNet] getName]]
+  }
+}
+close $out
+
+set chain_list $flow_dir/$stage/chains.txt
+if {[catch {exec python3 $flow_scripts/scan.py --flops $flop_list --chains $chain_list --by-leaf \
+               --core-domain $::env(SCAN_CLOCK) --core-chains $core_chains} plan]} {
+  puts $plan
+  fail "no chain plan by leaf"
+}
+puts $plan
+
+# Find each chain's port buffers, the lone cell on each scan port's net
+set in_buffers {}
+set out_buffers {}
+for {set index 0} {$index < $core_chains} {incr index} {
+  set in_pins [[[$block findBTerm "scan_in\[$index\]"] getNet] getITerms]
+  set out_pins [[[$block findBTerm "scan_out\[$index\]"] getNet] getITerms]
+  if {[llength $in_pins] != 1 || [llength $out_pins] != 1} {
+    fail "chain $index has no lone buffer at each scan port"
+  }
+  dict set in_buffers $index [[lindex $in_pins 0] getInst]
+  dict set out_buffers $index [[lindex $out_pins 0] getInst]
+}
+
+# Remove a buffer or inverter that drives nothing, and so on back up its input
+proc prune {net_name keep} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [$net isDoNotTouch]} {
+    return
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  if {$driver eq "NULL" || [dict exists $keep [$driver getName]]
+      || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    return
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  if {$input ne "NULL"} {
+    prune [$input getName] $keep
+  }
+}
+
+# Take the core chains apart and drop the buffers that served them alone
+set old_nets {}
+dict for {name flop} $core_flops {
+  set si [$flop findITerm SI]
+  dict set old_nets [[$si getNet] getName] 1
+  $si disconnect
+}
+dict for {index buffer} $out_buffers {
+  set input [$buffer findITerm A]
+  dict set old_nets [[$input getNet] getName] 1
+  $input disconnect
+}
+set keep {}
+foreach buffer [concat [dict values $in_buffers] [dict values $out_buffers]] {
+  dict set keep [$buffer getName] 1
+}
+set cells_before [llength [$block getInsts]]
+foreach net_name [dict keys $old_nets] {
+  prune $net_name $keep
+}
+puts "cts: [expr {$cells_before - [llength [$block getInsts]]}] chain buffers and inverters removed"
+
+# Chain each list from its scan_in buffer to its scan_out buffer, QN to SI
+set chain_file [open $chain_list]
+while {[gets $chain_file line] >= 0} {
+  set index [lindex $line 0]
+  set previous [[[dict get $in_buffers $index] findITerm Y] getNet]
+  foreach name [lrange $line 1 end] {
+    set flop [dict get $core_flops $name]
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  [[dict get $out_buffers $index] findITerm A] connect $previous
+}
+close $chain_file
+
+# Trace the new chains and count their hops
+set chains [trace_chains [expr {$core_chains + 1}]]
+set hops_after 0
+set chained 0
+for {set index 0} {$index < $core_chains} {incr index} {
+  incr hops_after [leaf_hops [dict get $chains $index]]
+  incr chained [llength [dict get $chains $index]]
+}
+if {$chained != [dict size $core_flops]} {
+  fail "the core chains hold $chained flops, not [dict size $core_flops]"
+}
+puts "cts: $hops_before hops between clock leaves in the core chains before the reorder, $hops_after after"
+
+# Buffer the new chain nets
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+
 # Read the SDC again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints

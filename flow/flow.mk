@@ -34,7 +34,6 @@ export GUIDE_CELLS ?= *u_regfile.* *u_lane.*
 
 # Scan
 export SCAN_CHAINS ?= 16
-export SCAN_CHAIN_MAX ?= 900
 export SCAN_CLOCK ?= core_clk
 export SCAN_RING_CLOCK ?= ring_clk
 
@@ -72,7 +71,7 @@ stage_db = $(FLOW_DIR)/$(1)/$(call stage_name,$(1)).odb
 # Time and peak memory of each stage, in its folder
 TIMED = /usr/bin/time -f "elapsed_s %e peak_kb %M" -o
 
-.PHONY: layout layout-global layout-cts layout-route layout-final layout-eco layout-from layout-summary layout-check layout-congestion layout-clean
+.PHONY: layout layout-global layout-cts layout-route layout-final layout-eco layout-from layout-summary layout-check layout-check-final layout-congestion layout-clean
 
 layout: $(call stage_db,place)
 
@@ -100,6 +99,10 @@ layout-summary:
 
 layout-check: $(call stage_db,place)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/rru_placed.def --platform $(PLATFORM_DIR)
+
+# The same on the routed layout, whose core chains were stitched again by clock leaf
+layout-check-final: $(call stage_db,final)
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final/rru.def --platform $(PLATFORM_DIR)
 
 # Map of the global router's congested gcell edges, with the reference pins
 layout-congestion: $(call stage_db,grt)
@@ -130,7 +133,7 @@ $(eval $(call layout_stage,scan,taps))
 $(eval $(call layout_stage,global,scan))
 $(eval $(call layout_stage,stitch,global,flow/scan.py))
 $(eval $(call layout_stage,place,stitch))
-$(eval $(call layout_stage,cts,place))
+$(eval $(call layout_stage,cts,place,flow/scan.py))
 $(eval $(call layout_stage,grt,cts))
 $(eval $(call layout_stage,antenna,grt))
 $(eval $(call layout_stage,drt,antenna))

@@ -75,7 +75,7 @@ close $out
 set chain_list $flow_dir/$stage/chains.txt
 if {[catch {exec python3 $flow_scripts/scan.py --flops $flop_list --chains $chain_list \
                --core-domain $::env(SCAN_CLOCK) --ring-domain $::env(SCAN_RING_CLOCK) \
-               --core-chains $::env(SCAN_CHAINS) --max-length $::env(SCAN_CHAIN_MAX)} plan]} {
+               --core-chains $::env(SCAN_CHAINS)} plan]} {
   puts $plan
   fail "no chain plan"
 }

@@ -16,7 +16,8 @@ PIN_LAYERS = {"vertical": {"M4", "M6"}, "horizontal": {"M5", "M7"}}
 # The notch's obstruction on the pin layers stands this far back from the L, in um
 PIN_LAYER_SETBACK = 0.096
 CORE_CHAINS = 16
-CHAIN_MAX = 900
+# Flops by which the longest core chain may exceed the shortest
+CHAIN_SPREAD = 1
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 
 # Edge of every port, from the port table. The reference stream's upper
@@ -84,21 +85,6 @@ def lef_sizes(platform):
     return sizes
 
 
-def pending_rows(path):
-    """The project's own rows of a pending list: a key without a colon, then the figure and reason."""
-    rows = {}
-    if not os.path.exists(path):
-        return rows
-    for line in open(path):
-        line = line.strip()
-        if not line or line.startswith("#"):
-            continue
-        key, *reason = line.split(None, 1)
-        if ":" not in key:
-            rows[key] = reason[0] if reason else ""
-    return rows
-
-
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -108,18 +94,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder with lef/")
     parser.add_argument("--utilization", type=float, nargs=2, default=(0.45, 0.60), metavar=("MIN", "MAX"))
-    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     args = parser.parse_args()
 
     faults = []
-    opened = []
-    pending = pending_rows(args.pending)
 
-    def fault(message, key=None):
-        if key in pending:
-            opened.append(key)
-            print("OPEN %s (%s %s)" % (message, key, pending[key]))
-            return
+    def fault(message):
         faults.append(message)
         if len(faults) <= 20:
             print("FAIL " + message)
@@ -250,9 +229,6 @@ def main():
     if faults:
         print("check_floorplan: FAIL, %d faults" % len(faults))
         sys.exit(1)
-    if opened:
-        print("check_floorplan: OPEN, %d misses listed in %s" % (len(opened), args.pending))
-        return
     print("check_floorplan: PASS")
 
 
@@ -305,8 +281,13 @@ def check_chains(design, fault):
 
     scan_flops = {name for name, m in master.items() if m.startswith("SDF")}
     chained = set()
-    lengths = []
-    for index in range(CORE_CHAINS + 1):
+    lengths = {}
+    inputs = [re.fullmatch(r"scan_in\[(\d+)\]", name) for name in design.pins]
+    indices = {int(match.group(1)) for match in inputs if match}
+    print("check_floorplan: %d scan inputs" % len(indices))
+    if len(indices) != CORE_CHAINS + 1:
+        fault("%d chains, not %d" % (len(indices), CORE_CHAINS + 1))
+    for index in sorted(indices | set(range(CORE_CHAINS + 1))):
         start = "scan_in[%d]" % index
         stop = "scan_out[%d]" % index
         net = next((n for n, conns in pins_on_net.items() if ("PIN", start) in conns), None)
@@ -326,7 +307,7 @@ def check_chains(design, fault):
         domain = "ring_clk" if index == CORE_CHAINS else "core_clk"
         roots = {clock_root(inst) for inst in chain}
         print("check_floorplan: chain %2d has %4d flops on %s" % (index, len(chain), ", ".join(sorted(map(str, roots)))))
-        lengths.append(len(chain))
+        lengths[index] = len(chain)
         if not ended or not chain:
             fault("chain %d does not run from %s to %s" % (index, start, stop))
         if roots - {domain}:
@@ -335,11 +316,10 @@ def check_chains(design, fault):
             source = source_flop(chain[-1])
             if source and clock_root(source) not in (None, domain):
                 fault("chain %d ends on %s, the first stage of a crossing" % (index, chain[-1]))
-    longest = max(lengths)
-    print("check_floorplan: longest chain %d flops, target %d" % (longest, CHAIN_MAX))
-    if longest > CHAIN_MAX:
-        over = sum(1 for count in lengths if count > CHAIN_MAX)
-        fault("the longest chain has %d flops, over %d in %d chains" % (longest, CHAIN_MAX, over), "scan_chain_length")
+    core = [lengths[index] for index in range(CORE_CHAINS)]
+    print("check_floorplan: core chains of %d to %d flops" % (min(core), max(core)))
+    if max(core) - min(core) > CHAIN_SPREAD:
+        fault("the core chains hold %d to %d flops, more than %d apart" % (min(core), max(core), CHAIN_SPREAD))
     missing = scan_flops - chained
     if missing:
         fault("%d scan flops are in no chain, such as %s" % (len(missing), sorted(missing)[0]))

@@ -103,6 +103,7 @@ def main():
     faults = []
     chained = set()
     records = []
+    total_hops = 0
     for chain in range(args.chains):
         net = f"scan_in[{chain}]"
         order = []
@@ -129,9 +130,13 @@ def main():
         edges = ["fall" if instances[name][0].startswith("SDFL") else "rise" for name in order]
         invert = (len(order) + inverters) % 2
         cycles = latency(edges)
+        leaves = [instances[name][1].get("CLK") for name in order]
+        hops = sum(a != b for a, b in zip(leaves, leaves[1:]))
+        total_hops += hops
         records.append((chain, len(order), edges.count("fall"), inverters, invert, cycles))
         print(f"chain {chain:2}: {len(order):4} flops ({edges.count('fall')} on the falling edge), "
-              f"{inverters} inverters, {'inverts' if invert else 'keeps polarity'}, {cycles} shift cycles")
+              f"{inverters} inverters, {'inverts' if invert else 'keeps polarity'}, {cycles} shift cycles, "
+              f"{hops} hops between clock nets")
 
     missing = sorted(flops - chained)
     if missing:
@@ -140,7 +145,7 @@ def main():
         for fault in faults:
             print(f"scan_chains: {fault}")
         sys.exit(1)
-    print(f"scan_chains: {len(chained)} flops in {args.chains} chains")
+    print(f"scan_chains: {len(chained)} flops in {args.chains} chains, {total_hops} hops between clock nets")
 
     if args.args:
         with open(args.args, "w") as out:

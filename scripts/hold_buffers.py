@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Hold buffers by class"""
+
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+# Timing repair names every hold buffer it inserts holdN and marks it SOURCE TIMING
+HOLD_NAME = re.compile(r"hold\d+")
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+
+
+def section(text, name):
+    match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+    if not match:
+        sys.exit("hold_buffers: no %s section" % name)
+    return match.group(1)
+
+
+def read_def(path):
+    """Masters by instance, the cells that timing repair added, and the (instance, pin) pairs of each net."""
+    text = open(path).read()
+    masters = {}
+    repaired = set()
+    for name, master, rest in re.findall(r"^\s+- (\S+) (\S+)([^;]*)", section(text, "COMPONENTS"), re.M):
+        masters[name] = master
+        if "+ SOURCE TIMING" in rest:
+            repaired.add(name)
+    nets = {}
+    for block in section(text, "NETS").split("\n    - ")[1:]:
+        head = block.split("+")[0]
+        nets[block.split()[0]] = re.findall(r"\( (\S+) (\S+) \)", head)
+    return masters, repaired, nets
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
+    args = parser.parse_args()
+
+    print("hold_buffers: reading %s" % args.def_file)
+    masters, repaired, nets = read_def(args.def_file)
+    output_net = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if pin == "Y":
+                output_net[inst] = net
+
+    # Follow a buffer's output through buffers and inverters to the pins it ends on
+    def ends(inst):
+        found = []
+        pending = [output_net.get(inst)]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for load, pin in nets[net]:
+                if load == "PIN":
+                    found.append(("PIN", pin))
+                elif PASS_THROUGH.match(masters[load]) and pin == "A":
+                    pending.append(output_net.get(load))
+                elif pin != "Y":
+                    found.append((load, pin))
+        return found
+
+    hold = sorted(name for name in masters if HOLD_NAME.fullmatch(name))
+    strangers = [name for name in hold if name not in repaired or not masters[name].startswith(("BUF", "HB"))]
+    if strangers:
+        sys.exit("hold_buffers: %d cells named as hold buffers are no buffers added by repair, such as %s %s"
+                 % (len(strangers), strangers[0], masters[strangers[0]]))
+    if not hold:
+        sys.exit("hold_buffers: no cell named holdN, so the hold buffers cannot be told apart")
+
+    classes = Counter()
+    masters_used = Counter()
+    for name in hold:
+        reached = ends(name)
+        if any(masters.get(load, "").startswith("fakeram") for load, _ in reached):
+            kind = "SRAM input"
+        elif reached and all(pin == "SI" and masters.get(load, "").startswith("SDF") for load, pin in reached):
+            kind = "scan hop"
+        else:
+            kind = "functional"
+        classes[kind] += 1
+        masters_used[masters[name]] += 1
+
+    cells = sum(1 for master in masters.values() if not master.startswith(("FILLER", "TAPCELL")))
+    print("hold_buffers: %d hold buffers among %d cells (fillers and taps left out)" % (len(hold), cells))
+    print("%-12s %7s %7s" % ("class", "buffers", "share"))
+    for kind in ("scan hop", "SRAM input", "functional"):
+        print("%-12s %7d %6.1f%%" % (kind, classes[kind], 100.0 * classes[kind] / len(hold)))
+    print("masters: %s" % ", ".join("%s %d" % item for item in sorted(masters_used.items())))
+
+
+if __name__ == "__main__":
+    main()
