@@ -176,6 +176,7 @@ class Segment:
         self.si = []
         self.pictures = Pictures()
         self.decisions = 0
+        self.checks = []
 
     # ring accesses
     def access(self, op, addr, data=0, wait=0, spare=0):
@@ -223,6 +224,8 @@ class Segment:
         result, tables = m.run_segment(self.tables, self.ring_ops, self.si, self.pictures, self.after_reset)
         self.result = result
         self.tables_after = tables
+        for check in self.checks:
+            check(result)
         return result
 
     def lines(self):
@@ -370,6 +373,51 @@ def ties_s0():
     return seg
 
 
+def lone_references(result):
+    """Neighbours (B or C) that are the only ones with reference index 0, with both components nonzero."""
+    found = set()
+    first = 0
+    for frame in result.frames:
+        width, height = frame["width"], frame["height"]
+        decided = {(d.mb_x, d.mb_y): d for d in result.decisions[first:first + width * height]}
+        first += width * height
+        for (x, y) in decided:
+            if y == 0:
+                continue
+            c = (x + 1, y - 1) if x + 1 < width else (x - 1, y - 1)
+            with_reference = [(name, decided[place]) for name, place in (("A", (x - 1, y)), ("B", (x, y - 1)), ("C", c))
+                              if place in decided and not decided[place].intra]
+            if len(with_reference) == 1:
+                name, neighbour = with_reference[0]
+                if name != "A" and neighbour.mv_x != 0 and neighbour.mv_y != 0:
+                    found.add(name)
+    return found
+
+
+def predictor_s0():
+    seg = Segment("predictor", "s0")
+    bank = layout(12, 8, 16,
+                  tile(7, 4, 8, 5, base=0),
+                  tile(0, 0, 11, 7, base=4))
+    seg.write_bank(0, bank)
+    seg.write_lambdas(lambda_table())
+    seg.commit(0)
+
+    # Intra sources inside the full-frame tile leave B as the only neighbour with a reference at (3, 2),
+    # (4, 4), (0, 5) and, through D, (11, 2), and C alone at (3, 5) and at the inset's corner (6, 3).
+    intra = {(1, x, y) for x, y in ((2, 2), (4, 1), (10, 1), (10, 2), (1, 4), (2, 5), (3, 4), (5, 3), (6, 2))}
+    seg.frame(bank, 30, smooth_vectors(701, {0: (-34, 22), 1: (38, -26)}, intra=intra), MovingPicture(7001, 12, 8))
+
+    def require_lone_references(result):
+        missing = {"B", "C"} - lone_references(result)
+        if missing:
+            raise m.ModelError(f"predictor/s0 has no macroblock whose only neighbour with a reference is "
+                               f"{' or '.join(sorted(missing))}")
+
+    seg.checks.append(require_lone_references)
+    return seg
+
+
 def layouts_s0():
     seg = Segment("layouts", "s0")
     threshold = 24
@@ -491,7 +539,7 @@ def reset_post(tables):
     return seg
 
 
-SEGMENTS = [basic_s0, workload_s0, frames_s0, ties_s0, layouts_s0, layouts_s1, reset_pre, reset_post]
+SEGMENTS = [basic_s0, workload_s0, frames_s0, ties_s0, predictor_s0, layouts_s0, layouts_s1, reset_pre, reset_post]
 
 
 # Files

@@ -913,6 +913,14 @@ module rru_tb;
     play_segment("layouts/s1");
   endtask
 
+  // the rate-term cases, then the median predictor's lone references after a core reset
+  task automatic run_ties();
+    play_segment("ties/s0");
+    core_reset_fall();
+    core_reset_rise(30);
+    play_segment("predictor/s0");
+  endtask
+
   task automatic run_stalls();
     stalls = 1'b1;
     play_segment(seed % 2 == 1 ? "basic/s0" : "layouts/s0");
@@ -1338,7 +1346,7 @@ module rru_tb;
       "resets":     run_resets();
       "frames":     play_segment("frames/s0");
       "ring":       run_ring();
-      "ties":       play_segment("ties/s0");
+      "ties":       run_ties();
       "layouts":    run_layouts();
       "errors":     run_errors();
       default:      fail($sformatf("no test named %s", test_name));
