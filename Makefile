@@ -45,9 +45,12 @@ test: tools-check model-test cases-check bench-check reset-x layout equiv scan-s
 	@echo "test: all steps passed"
 
 # whole sign-off from a clean checkout: layout to GDS, the command, then the project's own checks
+# (SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv)
+SIGNOFF_ARGS ?=
+
 signoff: layout-final
 	@echo "signoff: the whole sign-off run on $(FLOW_DIR)/final"
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/rru
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/rru $(SIGNOFF_ARGS)
 	$(MAKE) signoff-own
 
 signoff-own: reset-x layout-check layout-check-final layout-report
