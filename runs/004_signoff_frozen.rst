@@ -52,3 +52,14 @@ Not judged here: the IR drop was computed with the supplies fed over all 54 and 
 not over real bumps, so it reads low. DRC ran on a sample of 114 of 570 windows. Setup slack fell
 from +52.8 ps to +22.9 ps between the runs, because the layout was rebuilt from the current
 netlist rather than the trial one; the paths were not compared.
+
+Paths and buffers
+-----------------
+
+The worst setup path at SS ran from ``u_scaler.scale_1[2]`` to ``u_scaler.rounded_x_2[9]`` (+22.9
+ps, group ``core_clk``), and the worst hold path at FF from ``u_interp.wide_c_q`` to
+``u_interp.j_third_q`` (+7.2 ps, in both modes). The router reported no gcell over its tracks and
+0 violations after detailed routing. The run's folder was not kept, so the other four worst paths
+of each kind and the hold buffer count by class were not recorded for this run. Run 006 gives
+them for the release layout, and its baseline layout without the chain reorder stands in for the
+hold buffers before the reorder.

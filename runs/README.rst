@@ -73,3 +73,14 @@ cause and the fix. Slack is setup slack at the SS corner unless a column says ot
      - 84,833 (flow)
      - n/a
      - 005_reference_split.rst
+   * - 006 scan chains by clock leaf, whole sign-off of the release layout
+     - 08d572b
+     - GDS, SIGNOFF PASS
+     - +27.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 84,833 (flow)
+     - 13,227
+     - 006_release_signoff.rst

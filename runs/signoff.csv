@@ -3,16 +3,16 @@ rru,bench_passthrough_mb_cycles,3
 rru,bench_refined_mb_cycles,234
 rru,bench_traffic_end_ns,35276.8
 rru,bench_traffic_start_ns,8689.8
-rru,cell_area_um2,13477.2
+rru,cell_area_um2,13226.9
 rru,core_area_um2,50883
 rru,die_area_um2,52907.9
 rru,excepted_endpoints,1924
 rru,exceptions,17
-rru,hold_slack_ns,0.007169
+rru,hold_slack_ns,0.008004
 rru,max_delays_ns,0.941
 rru,period_ns,0.941
-rru,power_mw,63.8345
-rru,setup_slack_ns,0.022882
+rru,power_mw,63.7092
+rru,setup_slack_ns,0.02703
 rru,synth_cells,68979
 rru,timed_endpoints,75598
-rru,wire_length_um,629502
+rru,wire_length_um,624135
