@@ -37,3 +37,7 @@ figures with ``--record``.
      - pass
 
 Not checked by this run: the project's own scripts, which ran on the next layout.
+
+The global router left no gcell over its tracks (table in runs/README.rst). The run's folder was
+not kept, so its five worst setup and hold paths, its detailed router's violation count and its
+hold buffer count were not recorded. Run 006 gives them for the release layout.
