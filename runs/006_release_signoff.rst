@@ -139,6 +139,22 @@ routed DEF in which one flop's successor was wired to the flop's own scan input:
 four-state reset simulation passed its three checks, and the scan shift passed through all 17
 chains of the routed netlist (1,103 or 1,104 cycles a core chain, 845 for the ring chain).
 
+Release run
+-----------
+
+``signoff run signoff/rru.toml --release -j 8 --out build/signoff/release`` on the same layout, in
+the same clone with the figures that the first run had recorded, took 66 minutes and gave::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 1619 s
+   PASS  drc          3 of 3 items passed, 2957 s
+   PASS  mutants      2 of 2 items passed, 3070 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the first run. Nothing is left in signoff/pending.
+
 Not judged here: DRC ran on the default sample of 114 windows (see the draws below). The IR drop
 was computed with the supplies fed over every M9 pin shape, not over real bumps. The increase in
 functional hold buffers was not analysed.
