@@ -155,6 +155,43 @@ the same clone with the figures that the first run had recorded, took 66 minutes
 
 Its figures equal those of the first run. Nothing is left in signoff/pending.
 
-Not judged here: DRC ran on the default sample of 114 windows (see the draws below). The IR drop
+DRC draws
+---------
+
+The DRC check runs the deck on 114 of the die's 570 windows. Two further draws ran on the same
+layout with ``signoff run signoff/rru.toml --only drc --seed N -j 4``, each with its own output
+folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result
+     - Violations
+     - Markers in rules that stock blocks break too (not judged)
+     - Time
+   * - default (whole and release runs)
+     - PASS
+     - 0
+     - 126,326 in 15 rules
+     - 52 min in the whole run
+   * - ``--seed 1``
+     - PASS
+     - 0
+     - 129,039 in 16 rules
+     - 39 min
+   * - ``--seed 2``
+     - PASS
+     - 0
+     - 133,029 in 17 rules
+     - 31 min
+
+The three draws covered at least 227 distinct windows of the 570 (40%). The count was made by
+reading each draw's window streams with KLayout's Python module and taking a window as the box
+and shape count of its layers. Windows with the same content count once, so a few windows that
+hold only one shared shape may be merged, and the figure is a lower bound. The other 343 windows
+were not checked.
+
+Not judged here: the remaining DRC windows (above). The IR drop
 was computed with the supplies fed over every M9 pin shape, not over real bumps. The increase in
 functional hold buffers was not analysed.
