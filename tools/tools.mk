@@ -1,7 +1,7 @@
 # Synthesis, simulation and equivalence recipes
 
 # installed tools
-TOOLS_NEEDED := signoff verilator yosys openroad gatesyn laypnr poppy eqcheck
+TOOLS_NEEDED := signoff verilator yosys openroad sby yices-smt2 z3 gatesyn laypnr poppy eqcheck
 
 tools-check:
 	@for tool in $(TOOLS_NEEDED); do \
