@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
+include formal/formal.mk
 
 SIGNOFF_CONFIG := signoff/rru.toml
 CHECK_DIR := build/rru/checks
@@ -41,7 +42,7 @@ early: layout
 place-check: layout-check
 
 # everything that CI runs
-test: tools-check model-test cases-check bench-check reset-x layout equiv scan-shift early place-check
+test: tools-check model-test cases-check bench-check mutant-proof reset-x layout equiv scan-shift early place-check
 	@echo "test: all steps passed"
 
 # whole sign-off from a clean checkout: layout to GDS, the command, then the project's own checks
