@@ -197,23 +197,23 @@ Registers
 Addresses are 12 bits, and every register is 32 bits wide. Unused bits read as zero and are ignored
 on a write. B is 0x100 for bank 0 and 0x200 for bank 1, and tile t's entries start at B + 4t.
 
-=============  =========  ==================================================================
-Address        Access     Contents
-=============  =========  ==================================================================
-0x000          read       status: [0] committed bank, [1] a bank has been committed since the
-                          last core reset, [2] bank 0 in use, [3] bank 1 in use,
-                          [4] stream error (sticky), [5] context 0 in flight,
-                          [6] context 1 in flight
-0x001          write      commit: bank [0] becomes the committed bank
-0x002          write      clear: a 1 in [0] clears the stream error
-0x040 + qp     read/write lambda for QP 0 to 51 (0x040 to 0x073), [11:0]
-B + 4t         read/write rectangle: x0 [7:0], y0 [15:8], x1 [23:16], y1 [31:24]
-B + 4t + 1     read/write scale: s [11:0], r [23:12], enable [24]
-B + 4t + 2     read/write source: ring base [7:2] ([1:0] read 0), src_w - 1 [15:8],
-                          src_h - 1 [23:16]
-B + 0x40       read/write frame size: W - 1 [7:0], H - 1 [15:8]
-B + 0x41       read/write threshold T [13:0], quarter-pel
-=============  =========  ==================================================================
+=============  ==========  ==================================================================
+Address        Access      Contents
+=============  ==========  ==================================================================
+0x000          read        status: [0] committed bank, [1] a bank has been committed since the
+                           last core reset, [2] bank 0 in use, [3] bank 1 in use,
+                           [4] stream error (sticky), [5] context 0 in flight,
+                           [6] context 1 in flight
+0x001          write       commit: bank [0] becomes the committed bank
+0x002          write       clear: a 1 in [0] clears the stream error
+0x040 + qp     read/write  lambda for QP 0 to 51 (0x040 to 0x073), [11:0]
+B + 4t         read/write  rectangle: x0 [7:0], y0 [15:8], x1 [23:16], y1 [31:24]
+B + 4t + 1     read/write  scale: s [11:0], r [23:12], enable [24]
+B + 4t + 2     read/write  source: ring base [7:2] ([1:0] read 0), src_w - 1 [15:8],
+                           src_h - 1 [23:16]
+B + 0x40       read/write  frame size: W - 1 [7:0], H - 1 [15:8]
+B + 0x41       read/write  threshold T [13:0], quarter-pel
+=============  ==========  ==================================================================
 
 A read of 0x001 or 0x002 returns 0 with status ok. The host must write every entry of a bank before
 it commits the bank. A core reset keeps every register but the status bits, which it clears. The

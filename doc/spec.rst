@@ -34,7 +34,7 @@ Unit (module)           Function                                                
 ``rru_classifier``      Walks the output frame in raster order, finds each macroblock's   none
                         tile and co-located source, marks seam and disagreement, and
                         releases ring rows.
-``rru_scaler``          Scales the co-located vector, rounds and clamps, in three stages.  none
+``rru_scaler``          Scales the co-located vector, rounds and clamps in three stages.  none
 ``rru_mb_queue``        Holds 32 classified macroblocks.                                  flops
 ``rru_fetch``           Requests windows and pixels of refined macroblocks, and the       none
                         flushes after a core reset.
@@ -71,7 +71,7 @@ wide and 256 high, and its area is limited by Level 4.1 (8,192 macroblocks), whi
 Scales are unsigned Q2.10 values. A tile's scale s lies from 0.5 (512) to 3.999 (4095), and its
 inverse r from 0.25 (256) to 2.0 (2048). The host loads both, and r is taken as given.
 
-Rounding half away from zero of a value p divided by 2^k is sign(p) * ((|p| + 2^(k-1)) >> k).
+Rounding half away from zero of a value p divided by 2^k is ``sign(p) * ((|p| + 2^(k-1)) >> k)``.
 
 Tiles and mapping
 -----------------
@@ -139,7 +139,7 @@ component uses the sample between the integer positions one to the left (or abov
 position. All taps stay inside the window, since the base position lies from 4 to 8 in both
 directions.
 
-The distortion is SAD = sum over the 16 x 16 block of |C[i][j] - P[i][j]|, where C is the current
+The distortion is SAD = sum over the 16 x 16 block of ``|C[i][j] - P[i][j]|``, where C is the current
 macroblock and P the prediction. The rate term uses the median predictor mvp (below) and the signed
 Exp-Golomb code length len(v) = 2 floor(log2(u + 1)) + 1, with u = 2v - 1 for v > 0 and u = -2v
 otherwise. The cost is

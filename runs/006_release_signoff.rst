@@ -153,7 +153,7 @@ the same clone with the figures that the first run had recorded, took 66 minutes
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS rru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its figures equal those of the first run. Nothing is left in signoff/pending.
+Its figures equal those of the first run. Nothing is open, so the project has no signoff/pending list.
 
 DRC draws
 ---------
