@@ -32,7 +32,7 @@ lock:
 
 bench-check:
 	@echo "bench-check: lock, design, bench, coverage and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/bench
 
 # sign-off constraints check on the placed layout
 early: layout
