@@ -42,9 +42,37 @@ functional.
      - +28.3 ps / +9.9 ps
      - +25.0 ps / +8.9 ps
 
-The functional count rose by 237 and the SRAM inputs' by 29. The cause was not traced. One
-candidate is that a hold buffer on a net that feeds both a scan input and a data pin counts as
-functional, and such nets changed with the new order. The 651 core leaves allow at least 635 hops
+The functional count rose by 237 and the SRAM inputs' by 29. The rise comes from the global-route
+stage, not from the reorder in the clock tree stage. Counted on each stage's DEF (one-off scripts
+that follow each ``holdN`` buffer to its loads, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional hold buffers added
+     - Before the reorder
+     - After the reorder
+   * - clock tree stage
+     - 659
+     - 536
+   * - global-route stage
+     - 325
+     - 685
+   * - of those, ending on ``u_win_in`` and ``u_pix_in`` registers
+     - 158
+     - 365
+   * - of those, ending on gates whose names synthesis did not keep
+     - 58
+     - 186
+
+So most of the new buffers sit on the paths from ``ref_tdata`` and ``pix_tdata`` into the window
+and pixel input registers. The global-route stage
+repairs hold, then setup, then hold again, and the second hold repair met 171 failing endpoints
+after the reorder against 74 before it. Its setup repair resized 9,112 cells after the reorder and
+5,973 before it. Why that sizing left more input paths short of hold at FF was not traced further.
+No hold buffer was removed between the stages.
+
+The 651 core leaves allow at least 635 hops
 among 16 chains, so 648 is close to what the tree allows.
 
 Release layout
@@ -193,5 +221,5 @@ hold only one shared shape may be merged, and the figure is a lower bound. The o
 were not checked.
 
 Not judged here: the remaining DRC windows (above). The IR drop
-was computed with the supplies fed over every M9 pin shape, not over real bumps. The increase in
-functional hold buffers was not analysed.
+was computed with the supplies fed over every M9 pin shape, not over real bumps. The cause of the
+global-route stage's extra functional hold buffers was traced only to the paths they sit on.
