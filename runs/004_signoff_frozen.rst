@@ -56,10 +56,43 @@ netlist rather than the trial one; the paths were not compared.
 Paths and buffers
 -----------------
 
-The worst setup path at SS ran from ``u_scaler.scale_1[2]`` to ``u_scaler.rounded_x_2[9]`` (+22.9
-ps, group ``core_clk``), and the worst hold path at FF from ``u_interp.wide_c_q`` to
-``u_interp.j_third_q`` (+7.2 ps, in both modes). The router reported no gcell over its tracks and
-0 violations after detailed routing. The run's folder was not kept, so the other four worst paths
-of each kind and the hold buffer count by class were not recorded for this run. Run 006 gives
-them for the release layout, and its baseline layout without the chain reorder stands in for the
-hold buffers before the reorder.
+The run's folder was not kept, so the layout was built again from a clean clone of commit b217a7d
+with ``make layout-final`` at the same 8 threads, and its slack judged by ``signoff run
+signoff/rru.toml --only slack,electrical -j 4``. The rebuilt layout gave the same figures
+(setup_slack_ns=0.022882, hold_slack_ns=0.007169, 87,727 cells after the routing stage), so the
+paths below are run 004's. The five worst paths (``python3 scripts/run_paths.py``)::
+
+   setup at SS, the 5 worst of 35 reported paths
+    slack ps  mode   group     startpoint                            endpoint
+        22.9  func   core_clk  u_scaler.scale_1[2]$_DFF_P_           u_scaler.rounded_x_2[9]$_DFF_P_
+        26.1  func   core_clk  u_scaler.scale_1[2]$_DFF_P_           u_scaler.rounded_x_2[10]$_DFF_P_
+        27.4  func   core_clk  u_classifier.group[1][28]$_DFFE_PP_   u_classifier.c_min_x[3]$_DFF_P_
+        27.4  func   core_clk  u_classifier.group[1][28]$_DFFE_PP_   u_classifier.c_min_x[4]$_DFF_P_
+        27.4  func   core_clk  u_classifier.group[1][28]$_DFFE_PP_   u_classifier.c_min_x[8]$_DFF_P_
+
+   hold at FF, the 5 worst of 25 reported paths
+    slack ps  mode   group     startpoint                                  endpoint
+         7.2  func   core_clk  u_search.u_interp.wide_c_q[0][11]$_DFF_P_   u_search.u_interp.j_third_q[0]$_DFF_P_
+         7.2  func   core_clk  u_search.u_interp.wide_c_q[3][10]$_DFF_P_   u_search.u_interp.j_third_q[23]$_DFF_P_
+         7.2  shift  core_clk  u_search.u_interp.wide_c_q[0][11]$_DFF_P_   u_search.u_interp.j_third_q[0]$_DFF_P_
+         7.2  shift  core_clk  u_search.u_interp.wide_c_q[3][10]$_DFF_P_   u_search.u_interp.j_third_q[23]$_DFF_P_
+         7.3  func   core_clk  u_search.u_interp.wide_d_q[0][3]$_DFF_P_    u_search.u_interp.vert_low_q[13][6]$_DFF_P_
+
+The worst setup paths run through the scaler's rounding and the classifier's minimum, and the worst
+hold paths between two stages of the half-pel interpolator, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (rebuilt layout)
+     - Run 004
+   * - hold buffers, scan hop / SRAM input / functional (``scripts/hold_buffers.py``)
+     - 2,463 / 2,593 / 937
+   * - hold buffers in all
+     - 5,993
+   * - global route after repair, gcell edges in the adjustments' reserve (over their tracks)
+     - 2 (0)
+   * - detailed router violations
+     - 0
+   * - antenna violations after repair
+     - 0
