@@ -41,7 +41,7 @@ cause and the fix. Slack is setup slack at the SS corner unless a column says ot
      - n/a
      - 002_first_placement.rst
    * - 003 first whole sign-off
-     - 2d6fe7e RTL
+     - bc14a58 (RTL of 2d6fe7e)
      - GDS, sign-off FAIL (drc, record)
      - +52.8
      - 0
