@@ -95,5 +95,10 @@ routed layout gave::
    PASS  slack        42 of 42 items passed, 564 s
    figures: period_ns=0.941 setup_slack_ns=0.02703 hold_slack_ns=0.008004
 
+This run reached the slack and electrical checks only. Its five worst paths and hold buffers by
+class were not kept. A rebuild from commit 54a4304 alone, which lacks the first chain reorder that
+the attempt carried, gave setup_slack_ns=0.029602 and hold_slack_ns=0.009091, so it is another
+layout and its paths do not stand for this run's. Run 006 gives them for the layout that followed.
+
 Not judged here: a third attempt was not needed, since attempt B routed clean. Sign-off figures of
 this pin plan come with the layout that also carries the chain order of run 006.

@@ -186,7 +186,7 @@ Its figures equal those of the first run. Nothing is open, so the project has no
 DRC draws
 ---------
 
-The DRC check runs the deck on 114 of the die's 570 windows. Two further draws ran on the same
+The DRC check runs the deck on 114 of the die's 570 windows. Seven further draws ran on the same
 layout with ``signoff run signoff/rru.toml --only drc --seed N -j 4``, each with its own output
 folder:
 
@@ -213,12 +213,40 @@ folder:
      - 0
      - 133,029 in 17 rules
      - 31 min
+   * - ``--seed 3``
+     - PASS
+     - 0
+     - 133,863 in 19 rules
+     - 36 min
+   * - ``--seed 4``
+     - PASS
+     - 0
+     - 132,746 in 18 rules
+     - 34 min
+   * - ``--seed 5``
+     - PASS
+     - 0
+     - 134,431 in 15 rules
+     - 30 min
+   * - ``--seed 6``
+     - PASS
+     - 0
+     - 132,191 in 18 rules
+     - 29 min
+   * - ``--seed 7``
+     - PASS
+     - 0
+     - 133,159 in 16 rules
+     - 30 min
 
-The three draws covered at least 227 distinct windows of the 570 (40%). The count was made by
-reading each draw's window streams with KLayout's Python module and taking a window as the box
-and shape count of its layers. Windows with the same content count once, so a few windows that
-hold only one shared shape may be merged, and the figure is a lower bound. The other 343 windows
-were not checked.
+Draws 3 to 7 ran two at a time on four threads each. Each window of a draw was placed on the
+die's grid of 30 by 19 windows by the centre of the layers that its clip bounds (a one-off script
+with KLayout's Python module, not committed). The eight draws covered at least 302 distinct windows
+of the 570. About 108 windows lie in the notch and hold nothing, so some 160 windows of the L were
+not checked. The draws favour some windows, since a window was drawn up to six times, and the
+five further draws added 76 windows to the first three draws' 226. A draw whose windows met at
+one grid place counted once there, so the figure is a lower bound. An earlier count by window
+content gave 227 for the first three draws.
 
 Not judged here: the remaining DRC windows (above). The IR drop
 was computed with the supplies fed over every M9 pin shape, not over real bumps. The cause of the
