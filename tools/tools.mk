@@ -77,6 +77,7 @@ KIT_MODELS := $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 # The kit models the RVT cells only. Give the LVT and SLVT names a run-time copy, with the shared primitives once.
 $(SIM_CELLS): $(KIT_MODELS)
 	@mkdir -p $(@D)
+	@test -n "$(KIT_MODELS)" || { echo "sim: no cell models under $(ASAP7)/verilog/stdcell (is FLOW_HOME set?)"; exit 1; }
 	@echo "sim: cell models for every Vt in $@"
 	@cat $(KIT_MODELS) > $@
 	@for vt in L SL; do \
