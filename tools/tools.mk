@@ -12,7 +12,9 @@ tools-check:
 LANES ?= 3
 TOOL_THREADS ?= 4
 
-design_list = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
+# The design file names the RTL and bench; the ECO's patched copy has its own.
+DESIGN ?= design.json
+design_list = $(shell python3 -c "import json; d = json.load(open('$(DESIGN)')); print(' '.join($(1)))")
 RTL_FILES := $(call design_list,d['files'])
 MACROS := $(call design_list,d['macros'])
 BENCH_TOP := $(call design_list,[d['bench']['top']])
@@ -34,7 +36,7 @@ SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(MACROS),$(ASAP7)/lef/$(macro).lef)
 
 # synthesis
-SYNTH_DIR := build/rru/synth
+SYNTH_DIR ?= build/rru/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/rru.v
 SYNTH_SDC := constraints/rru_func.sdc
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
@@ -118,7 +120,7 @@ scan-shift: $(SIM_CELLS) $(SCAN_NETLIST)
 
 # equivalence of the layout netlist with the RTL
 EQ_NETLIST ?= build/rru/place/rru_placed.v
-EQ_DIR := build/rru/equiv
+EQ_DIR ?= build/rru/equiv
 
 # Stop the proof after EQ_WALL seconds. The placed netlist proves in about 30 s, while one laid out
 # from older RTL searched for 8 minutes and ended with no answer.
