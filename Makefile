@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include formal/formal.mk
+include flow/eco.mk
 
 SIGNOFF_CONFIG := signoff/rru.toml
 CHECK_DIR := build/rru/checks
