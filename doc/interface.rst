@@ -206,6 +206,9 @@ Address        Access      Contents
                            [6] context 1 in flight
 0x001          write       commit: bank [0] becomes the committed bank
 0x002          write       clear: a 1 in [0] clears the stream error
+0x003          read        frame counts (release 1.1): refined macroblocks of the last
+                           completed output frame [16:0], frames completed since the last
+                           core reset [31:17], wrapping
 0x040 + qp     read/write  lambda for QP 0 to 51 (0x040 to 0x073), [11:0]
 B + 4t         read/write  rectangle: x0 [7:0], y0 [15:8], x1 [23:16], y1 [31:24]
 B + 4t + 1     read/write  scale: s [11:0], r [23:12], enable [24]
@@ -216,8 +219,30 @@ B + 0x41       read/write  threshold T [13:0], quarter-pel
 =============  ==========  ==================================================================
 
 A read of 0x001 or 0x002 returns 0 with status ok. The host must write every entry of a bank before
-it commits the bank. A core reset keeps every register but the status bits, which it clears. The
-table contents are undefined after power-up.
+it commits the bank. A core reset keeps every register but the status bits and the frame counts,
+which it clears. The table contents are undefined after power-up.
+
+Frame counts
+------------
+
+Register 0x003 is added in release 1.1, so that the encoder's rate control can set the threshold T
+for the next frame of a context. Release 1.0 answers an access to 0x003 with status bad address.
+
+The unit keeps a running count of the refined macroblocks of the current output frame. It counts
+each decision record with ``refined`` (bit 44) set when the record is transferred on ``dec_*``. When
+the record with ``frame_end`` (bit 49) set is transferred, the register takes the running count,
+including that record, in [16:0], and its frame count in [31:17] increases by one, modulo 32,768. The
+running count then starts again from 0. Frames of both contexts are counted alike, in the order of
+their decisions. A frame has at most 256 x 256 = 65,536 macroblocks, so the count in [16:0] never
+saturates.
+
+The register and the running count change on the first rising edge of ``core_clk`` after the edge
+that transfers the ``frame_end`` record. A ring read of 0x003 that the core domain takes on that same
+edge returns the value from before the change. A write to 0x003 returns status ok and changes
+nothing, as a write to 0x000 does. A core reset clears the running count and the register, so the
+first frame after it counts only the records transferred after the reset. A ring reset leaves both
+unchanged. A read that reaches the node while the core is in reset returns status core reset, as for
+every register.
 
 Shared resources
 ----------------
@@ -243,6 +268,9 @@ register file, write and read of one row    the read returns the data being writ
 in one cycle
 ring access while a crossing is under way   status busy, not performed
 ring access while the core is in reset      status core reset, not performed
+read of 0x003 and a frame end in one core   the read returns the value from before the frame end
+cycle
+write to 0x003                              status ok, no effect
 crossing that meets a core reset            status core reset; a write may or may not have been
                                             performed
 crossing that meets a ring reset            the frame is lost; the access may or may not have been

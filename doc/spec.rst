@@ -49,6 +49,7 @@ Unit (module)           Function                                                
 ``rru_decision``        Median predictor, decision records, output rows.                  two 256x128 SRAMs
 ``rru_tables``          Layout banks, thresholds, lambda table, frame contexts.           flops
 ``rru_ring_node``       Register-ring node and the crossing into the core clock domain.   flops
+``rru_frame_count``     Refined macroblocks and frames on ``dec_*`` (release 1.1).        flops
 ======================  ================================================================  =====================
 
 SRAMs, clock gates and synchronizers are used only through ``rru_sram_256x128``, ``rru_sram_256x32``,
@@ -217,6 +218,12 @@ retries once it is free. A lambda write takes effect for frame-start records acc
 
 A core reset keeps the table contents and clears the commit state and both contexts. Frame-start
 records that arrive before the next commit are discarded, with the records of their frame.
+
+Release 1.1 adds the frame counts at 0x003 (see the interface description). The decision unit
+registers a one-cycle pulse for each transferred record with ``refined`` set, beside its pulse for
+each transferred ``frame_end`` record, and ``rru_frame_count`` counts the pulses, so no new path
+starts at ``dec_ready``. The ring node selects the counts for 0x003 after the tables' answer, so the
+tables' read mux is that of release 1.0.
 
 Schedule
 --------
