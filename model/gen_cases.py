@@ -167,10 +167,10 @@ def row_order(bank):
 # Segment script
 
 class Segment:
-    def __init__(self, case, name, tables=None, after_reset=True):
+    def __init__(self, case, name, tables=None, after_reset=True, release="1.0"):
         self.case = case
         self.name = name
-        self.tables = tables if tables is not None else m.Tables()
+        self.tables = tables if tables is not None else m.Tables(release)
         self.after_reset = after_reset
         self.ring_ops = []
         self.si = []
@@ -203,10 +203,20 @@ class Segment:
     def record(self, word):
         self.si.append((len(self.ring_ops), word))
 
-    def frame(self, bank, qp, vectors, picture, extra=None, start_spare=0):
-        """Append one frame; vectors(tile, sx, sy) gives the SourceRecord fields of a source macroblock."""
+    def frame(self, bank, qp, vectors, picture, extra=None, start_spare=0, tail=0, before_tail=None):
+        """Append one frame; vectors(tile, sx, sy) gives the SourceRecord fields of a source macroblock.
+
+        With tail and before_tail, before_tail(first decision of the frame) is called before the
+        last tail source rows are appended, so that ring accesses it adds hold those rows back.
+        """
+        first = self.decisions
         self.record(m.frame_start_record(qp, start_spare))
-        for number, row in row_order(bank):
+        order = row_order(bank)
+        if before_tail and not 0 < tail <= len(order):
+            raise m.ModelError(f"{self.case}/{self.name}: cannot hold back {tail} of {len(order)} source rows")
+        for index, (number, row) in enumerate(order):
+            if before_tail and index == len(order) - tail:
+                before_tail(first)
             entry = bank.tiles[number]
             for sx in range(entry.src_w):
                 fields = vectors(number, sx, row)
@@ -215,7 +225,6 @@ class Segment:
                 for word in extra(number, row):
                     self.record(word)
         self.pictures.frames.append(picture)
-        first = self.decisions
         self.decisions += bank.width * bank.height
         return first
 
@@ -539,7 +548,98 @@ def reset_post(tables):
     return seg
 
 
-SEGMENTS = [basic_s0, workload_s0, frames_s0, ties_s0, predictor_s0, layouts_s0, layouts_s1, reset_pre, reset_post]
+# Release 1.1: frame counts (register 0x003)
+
+def counts_bank():
+    # a scaled tile whose seam band is always refined and whose inner group follows the vectors,
+    # a background column in its band, and background columns that pass
+    return layout(8, 4, 12, tile(0, 0, 3, 3, scale=1280, base=0))
+
+
+def counts_small_bank():
+    # three macroblocks: background passed, background in the band refined, the owned one refined
+    return layout(3, 1, 16, tile(2, 0, 2, 0, base=0))
+
+
+def counts_vectors(seed, jumps):
+    return smooth_vectors(seed, (18, -12), spread=3, jumps=jumps, intra={(0, 2, 0)} if seed % 2 else ())
+
+
+def counts_s0():
+    """Frames of both contexts, reads between them, a write and a read in mid-frame.
+
+    Each read of 0x003 between two frames holds back the last source row of the frame after it, so
+    that frame cannot end before the read and every read has one value. The reads around the bench's ring reset are the
+    two at the end of frame 1 (the bench resets the ring between them while frame 2 runs).
+    """
+    seg = Segment("counts", "s0", release="1.1")
+    bank = counts_bank()
+    seg.read(m.REG_COUNTS)
+    seg.write_bank(0, bank)
+    seg.write_lambdas(lambda_table())
+    seg.commit(0)
+    jumps = [{}, {(0, 1, 1): (20, 0)}, {(0, 0, 1): (0, -20), (0, 2, 2): (16, 16)}, {(0, 1, 0): (-18, 0)},
+             {(0, 1, 1): (0, 30), (0, 2, 1): (25, 0)}]
+
+    def frame(number, before_tail=None):
+        return seg.frame(bank, 30 + number, counts_vectors(801 + number, jumps[number]),
+                         MovingPicture(8001 + number, 8, 4), tail=1, before_tail=before_tail)
+
+    # frame 0, and bank 1 for the later segments written while it runs
+    first = frame(0)
+    seg.write_bank(1, counts_small_bank(), wait=first + 1)
+    # frame 1 starts in the other context while frame 0 runs; read frame 0's counts
+    frame(1, lambda first: seg.read(m.REG_COUNTS, wait=first))
+    # frame 1's counts read twice: the ring reset comes between the two reads
+    frame(2, lambda first: [seg.read(m.REG_COUNTS, wait=first), seg.read(m.REG_COUNTS, wait=first)])
+
+    # frame 2's counts, then writes in mid-frame 3 and a read after them
+    def writes(first):
+        seg.read(m.REG_COUNTS, wait=first)
+        seg.write(m.REG_COUNTS, 0xFFFFFFFF, wait=first + 10)
+        seg.write(m.REG_COUNTS, 0x00000000, wait=first + 10, spare=0x3C3)
+        seg.read(m.REG_COUNTS, wait=first + 10)
+    frame(3, writes)
+    last = frame(4, lambda first: seg.read(m.REG_COUNTS, wait=first))
+    seg.read(m.REG_COUNTS, wait=last + bank.width * bank.height)
+    return seg
+
+
+def counts_cut(tables):
+    """Two frames on the kept tables; the bench resets the core before the second frame ends."""
+    seg = Segment("counts", "cut", tables=tables)
+    bank = counts_bank()
+    seg.commit(0)
+    seg.frame(bank, 36, counts_vectors(811, {(0, 1, 1): (0, -24)}), MovingPicture(8101, 8, 4))
+    seg.frame(bank, 37, counts_vectors(812, {}), MovingPicture(8102, 8, 4), tail=1,
+              before_tail=lambda first: seg.read(m.REG_COUNTS, wait=first))
+    return seg
+
+
+COUNTS_SMALL_FRAMES = 24
+
+
+def counts_post(tables):
+    """After the core reset in mid-frame: cleared counts, then small frames, each read after its end.
+
+    The bench moves the end of each small frame against a read of its own (the capture sweep).
+    """
+    seg = Segment("counts", "post", tables=tables)
+    bank = counts_small_bank()
+    seg.read(m.REG_COUNTS)
+    seg.commit(1)
+    for number in range(COUNTS_SMALL_FRAMES):
+        first = seg.frame(bank, 24 + number % 8, smooth_vectors(821 + number, {0: (10, -6)}),
+                          MovingPicture(8201 + number, 3, 1))
+        seg.read(m.REG_COUNTS, wait=first + bank.width * bank.height)
+    return seg
+
+
+SEGMENTS = [basic_s0, workload_s0, frames_s0, ties_s0, predictor_s0, layouts_s0, layouts_s1, reset_pre, reset_post,
+            counts_s0, counts_cut, counts_post]
+
+# segments that start from the tables that the segment before them left
+CHAINED = (reset_post, counts_cut, counts_post)
 
 
 # Files
@@ -582,7 +682,7 @@ def main():
     written = []
     tables = None
     for build in SEGMENTS:
-        seg = build(tables) if build is reset_post else build()
+        seg = build(tables) if build in CHAINED else build()
         name = f"{seg.case}/{seg.name}"
         seg.run()
         tables = seg.tables_after

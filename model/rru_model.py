@@ -21,10 +21,16 @@ REQ_WINDOW, REQ_PIXELS, REQ_FLUSH_WIN, REQ_FLUSH_PIX = range(4)
 REG_STATUS = 0x000
 REG_COMMIT = 0x001
 REG_CLEAR = 0x002
+REG_COUNTS = 0x003
 REG_LAMBDA = 0x040
 BANK_BASE = (0x100, 0x200)
 BANK_FRAME_SIZE = 0x40
 BANK_THRESHOLD = 0x41
+
+# Releases: 1.1 adds the frame-count register REG_COUNTS, which 1.0 answers with bad address.
+RELEASES = ("1.0", "1.1")
+COUNT_BITS = 17
+FRAME_COUNT_BITS = 15
 
 HALF_OFFSETS = ((-2, -2), (0, -2), (2, -2), (-2, 0), (2, 0), (-2, 2), (0, 2), (2, 2))
 
@@ -354,20 +360,28 @@ class Context:
 
 
 class Tables:
-    def __init__(self):
+    def __init__(self, release="1.0"):
+        if release not in RELEASES:
+            raise ModelError(f"no release {release}")
+        self.release = release
         self.registers = {}
         self.committed_valid = False
         self.committed_bank = 0
         self.stream_error = 0
         self.contexts = [Context(), Context()]
+        # frame counts of release 1.1: the running count of the current output frame and the register
+        self.running_count = 0
+        self.counts = 0
 
     def copy(self):
-        other = Tables()
+        other = Tables(self.release)
         other.registers = dict(self.registers)
         other.committed_valid = self.committed_valid
         other.committed_bank = self.committed_bank
         other.stream_error = self.stream_error
         other.contexts = [Context(c.in_flight, c.bank, c.lam, c.qp) for c in self.contexts]
+        other.running_count = self.running_count
+        other.counts = self.counts
         return other
 
     def core_reset(self):
@@ -375,6 +389,29 @@ class Tables:
         self.committed_bank = 0
         self.stream_error = 0
         self.contexts = [Context(), Context()]
+        self.running_count = 0
+        self.counts = 0
+
+    @property
+    def has_counts(self):
+        return self.release != "1.0"
+
+    def count_decision(self, refined, frame_end):
+        """Count one decision record as it is transferred on dec_*.
+
+        A refined record adds one to the running count. The frame_end record, itself counted, then
+        moves the running count to [16:0] of the register, adds one to the frame count in [31:17]
+        and starts the running count again from 0.
+        """
+        if not self.has_counts:
+            return
+        self.running_count += int(bool(refined))
+        if frame_end:
+            if self.running_count >> COUNT_BITS:
+                raise ModelError(f"running count {self.running_count} does not fit {COUNT_BITS} bits")
+            frames = (bits(self.counts, COUNT_BITS, FRAME_COUNT_BITS) + 1) % (1 << FRAME_COUNT_BITS)
+            self.counts = pack((self.running_count, 0, COUNT_BITS), (frames, COUNT_BITS, FRAME_COUNT_BITS))
+            self.running_count = 0
 
     def bank_in_use(self, number):
         return any(c.in_flight and c.bank == number for c in self.contexts)
@@ -396,6 +433,9 @@ class Tables:
             # Take a write to the read-only status register as performed and ignored, like a read
             # of a write-only register.
             return ST_OK, self.status_word() if op == OP_READ else data
+        if addr == REG_COUNTS and self.has_counts:
+            # read-only as well: a write is performed and changes nothing
+            return ST_OK, self.counts if op == OP_READ else data
         mask = register_mask(addr)
         if mask is None:
             return ST_BAD_ADDRESS, 0 if op == OP_READ else data
@@ -748,7 +788,10 @@ class Flow:
 
         if frame.first_decision is None:
             frame.first_decision = self.decisions
-        frame.classified.append(classify(bank, frame.sources, mb_x, mb_y))
+        entry = classify(bank, frame.sources, mb_x, mb_y)
+        frame.classified.append(entry)
+        # a decision counts here as transferred on dec_*, which keeps classification order
+        self.tables.count_decision(entry.refined, self.classify_index == bank.width * bank.height - 1)
         self.decisions += 1
         self.classify_index += 1
 
@@ -825,6 +868,18 @@ def frame_status(early, late, op_index, frame_index):
 
 def check_timing(early, late):
     """Raise when a ring access or a frame binding depends on timing."""
+    if early.tables.has_counts:
+        # The frame counts change only at frame ends, so a read between the bounds of the two runs
+        # returns one value when no frame ends between them.
+        for index, state in enumerate(early.ring_states):
+            if state["addr"] != REG_COUNTS or state["op"] != OP_READ or state["status"] != ST_OK:
+                continue
+            low, high = state["decisions"], late.ring_states[index]["decisions"]
+            for frame in early.frames:
+                end = frame.first_decision + frame.bank.width * frame.bank.height
+                if low < end <= high:
+                    raise ModelError(f"frame-count read {index} meets the end of frame {frame.index} "
+                                     f"at an unknown moment")
     if early.ring_results != late.ring_results:
         for index, (a, b) in enumerate(zip(early.ring_results, late.ring_results)):
             if a != b:

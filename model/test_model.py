@@ -248,5 +248,117 @@ class Segments(unittest.TestCase):
             self.run_segment(self.rows, ring)
 
 
+class FrameCounts(unittest.TestCase):
+    """Register 0x003 of release 1.1."""
+
+    def test_release_1_0_has_no_register(self):
+        tables = m.Tables()
+        self.assertEqual(tables.access(m.OP_READ, m.REG_COUNTS, 0x55), (m.ST_BAD_ADDRESS, 0))
+        self.assertEqual(tables.access(m.OP_WRITE, m.REG_COUNTS, 0x55), (m.ST_BAD_ADDRESS, 0x55))
+        tables.count_decision(1, 1)
+        self.assertEqual((tables.running_count, tables.counts), (0, 0))
+
+    def test_unknown_release(self):
+        with self.assertRaises(m.ModelError):
+            m.Tables("1.2")
+
+    def test_write_is_ok_and_changes_nothing(self):
+        tables = m.Tables("1.1")
+        self.assertEqual(tables.access(m.OP_READ, m.REG_COUNTS, 0x55), (m.ST_OK, 0))
+        tables.count_decision(1, 0)
+        tables.count_decision(1, 1)
+        tables.count_decision(1, 0)
+        for data in (0xFFFFFFFF, 0, 0x0002_0001):
+            self.assertEqual(tables.access(m.OP_WRITE, m.REG_COUNTS, data), (m.ST_OK, data))
+        self.assertEqual(tables.access(m.OP_READ, m.REG_COUNTS, 0), (m.ST_OK, (1 << 17) | 2))
+        self.assertEqual(tables.running_count, 1)
+        # the other registers keep their 1.0 map
+        self.assertEqual(tables.access(m.OP_READ, 0x004, 0), (m.ST_BAD_ADDRESS, 0))
+
+    def test_counts_include_the_frame_end_record(self):
+        tables = m.Tables("1.1")
+        for refined, frame_end in ((1, 0), (0, 0), (1, 0), (1, 1)):
+            tables.count_decision(refined, frame_end)
+        self.assertEqual(tables.counts, (1 << 17) | 3)
+        self.assertEqual(tables.running_count, 0)
+        # a passed frame_end record adds nothing, and the running count starts again from 0
+        for refined, frame_end in ((1, 0), (1, 0), (0, 1)):
+            tables.count_decision(refined, frame_end)
+        self.assertEqual(tables.counts, (2 << 17) | 2)
+        tables.count_decision(0, 1)
+        self.assertEqual(tables.counts, 3 << 17)
+
+    def test_frame_count_wraps(self):
+        tables = m.Tables("1.1")
+        tables.counts = (32767 << 17) | 9
+        tables.count_decision(1, 1)
+        self.assertEqual(tables.counts, 1)
+        tables.count_decision(0, 1)
+        self.assertEqual(tables.counts, 1 << 17)
+
+    def test_largest_frame(self):
+        tables = m.Tables("1.1")
+        for _ in range(256 * 256 - 1):
+            tables.count_decision(1, 0)
+        tables.count_decision(1, 1)
+        self.assertEqual(tables.access(m.OP_READ, m.REG_COUNTS, 0), (m.ST_OK, (1 << 17) | 65536))
+
+    def test_core_reset_clears_and_copy_keeps(self):
+        tables = m.Tables("1.1")
+        tables.count_decision(1, 1)
+        tables.count_decision(1, 0)
+        other = tables.copy()
+        self.assertEqual((other.release, other.running_count, other.counts), ("1.1", 1, (1 << 17) | 1))
+        tables.core_reset()
+        self.assertEqual((tables.running_count, tables.counts), (0, 0))
+        self.assertEqual(other.counts, (1 << 17) | 1)
+
+
+class FrameCountSegments(unittest.TestCase):
+    """Frame counts through a segment: two 3 x 2 frames with refined and passed macroblocks."""
+
+    Pictures = Segments.Pictures
+
+    def setUp(self):
+        # tile 0 is column 0; column 1 is background in its band (refined), column 2 background (passed)
+        bank = m.Bank(width=3, height=2, threshold=8)
+        bank.tiles[0] = m.Tile(1, 0, 0, 0, 1, 1024, 1024, 0, 1, 2)
+        self.ring = [(0, m.ring_frame(m.OP_WRITE, addr, value)) for addr, value in bank.registers(0x100)]
+        self.ring += [(0, m.ring_frame(m.OP_WRITE, m.REG_LAMBDA + qp, 3)) for qp in range(52)]
+        self.ring.append((0, m.ring_frame(m.OP_WRITE, m.REG_COMMIT, 0)))
+        self.frame = [m.frame_start_record(30)] + [m.SourceRecord(0, 0, y, mv_x=4, mv_y=-4 * y).encode()
+                                                    for y in range(2)]
+
+    def run_frames(self, release, hold_second=True):
+        """Read 0x003 after each frame; the second frame waits for the first read unless hold_second is off."""
+        ring = self.ring + [(6, m.ring_frame(m.OP_READ, m.REG_COUNTS)), (12, m.ring_frame(m.OP_READ, m.REG_COUNTS))]
+        second_wait = len(self.ring) + 1 if hold_second else len(self.ring)
+        si = [(len(self.ring), word) for word in self.frame] + [(second_wait, word) for word in self.frame]
+        return m.run_segment(m.Tables(release), ring, si, self.Pictures())[0]
+
+    def test_reads_after_each_frame(self):
+        result = self.run_frames("1.1")
+        reads = [(m.bits(word, 50, 3), m.bits(word, 0, 32)) for word in result.ring_expected[-2:]]
+        refined = [sum(m.bits(d.encode(), 44, 1) for d in result.decisions[first:first + 6]) for first in (0, 6)]
+        self.assertEqual(refined, [4, 4])
+        self.assertEqual(reads, [(m.ST_OK, (1 << 17) | 4), (m.ST_OK, (2 << 17) | 4)])
+        self.assertEqual([d.context for d in result.decisions[::6]], [0, 1])
+
+    def test_release_1_0_unchanged(self):
+        old = self.run_frames("1.0")
+        new = self.run_frames("1.1")
+        self.assertEqual([d.encode() for d in old.decisions], [d.encode() for d in new.decisions])
+        self.assertEqual(old.requests, new.requests)
+        self.assertEqual(old.ring_expected[:-2], new.ring_expected[:-2])
+        self.assertEqual([m.bits(word, 50, 3) for word in old.ring_expected[-2:]], [m.ST_BAD_ADDRESS] * 2)
+
+    def test_read_that_may_meet_a_frame_end(self):
+        # with the second frame's records free, the first read may come before or after its end
+        with self.assertRaisesRegex(m.ModelError, "frame-count read"):
+            self.run_frames("1.1", hold_second=False)
+        # release 1.0 has no register there, so nothing depends on timing
+        self.run_frames("1.0", hold_second=False)
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)
