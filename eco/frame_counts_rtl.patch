@@ -117,7 +117,7 @@ diff -ruN a/rtl/rru_frame_count.sv b/rtl/rru_frame_count.sv
 +endmodule
 diff -ruN a/rtl/rru_ring_node.sv b/rtl/rru_ring_node.sv
 --- a/rtl/rru_ring_node.sv	2026-12-23 15:38:09.221527890 +0000
-+++ b/rtl/rru_ring_node.sv	2026-12-23 15:39:06.238313874 +0000
++++ b/rtl/rru_ring_node.sv	2026-12-23 15:46:02.799334412 +0000
 @@ -19,13 +19,15 @@
    output logic [31:0] acc_wdata,
    input  logic        acc_done,
@@ -135,26 +135,26 @@ diff -ruN a/rtl/rru_ring_node.sv b/rtl/rru_ring_node.sv
  
    // crossing signals
    logic        request;
-@@ -271,11 +273,20 @@
+@@ -271,9 +273,21 @@
      end
    end
  
-+  // select the frame counts for 0x003
++  // select the frame counts for 0x003 in the cycle that takes the answer
++  // The counts join after the tables' answer, so that the tables' read mux
++  // and acc_rdata stay as they were before the counts were added.
 +  logic count_select;
 +
 +  always_ff @(posedge core_clk) begin
-+    count_select <= acc_addr == COUNT_ADDR;
++    count_select <= (core_state == CORE_ACCESS) && (acc_addr == COUNT_ADDR);
 +  end
 +
    // hold the answer while acknowledge is high
-+  // The frame counts join after the tables' answer, so that the tables' read
-+  // mux and acc_rdata stay as they were before the counts were added.
    always_ff @(posedge core_clk) begin
-     if ((core_state == CORE_ANSWER) && acc_done) begin
--      answer_status <= acc_status;
--      answer_rdata <= (acc_status == ST_OK) ? acc_rdata : 32'd0;
-+      answer_status <= count_select ? ST_OK : acc_status;
-+      answer_rdata <= count_select ? count_word : (acc_status == ST_OK) ? acc_rdata : 32'd0;
+-    if ((core_state == CORE_ANSWER) && acc_done) begin
++    if (count_select) begin
++      answer_status <= ST_OK;
++      answer_rdata <= count_word;
++    end else if ((core_state == CORE_ANSWER) && acc_done) begin
+       answer_status <= acc_status;
+       answer_rdata <= (acc_status == ST_OK) ? acc_rdata : 32'd0;
      end
-   end
- 
