@@ -13,7 +13,7 @@ include flow/eco.mk
 SIGNOFF_CONFIG := signoff/rru.toml
 CHECK_DIR := build/rru/checks
 
-.PHONY: test model-test cases cases-check bench-check early place-check signoff signoff-own lock
+.PHONY: test model-test cases cases-check bench-check early place-check signoff signoff-base signoff-own lock
 
 # reference model and cases
 model-test:
@@ -43,14 +43,16 @@ early: layout
 place-check: layout-check
 
 # everything that CI runs
-test: tools-check model-test cases-check bench-check mutant-proof reset-x layout equiv scan-shift early place-check
+test: tools-check model-test cases-check bench-check eco-bench-check mutant-proof reset-x layout equiv scan-shift early place-check
 	@echo "test: all steps passed"
 
-# whole sign-off from a clean checkout: layout to GDS, the command, then the project's own checks
-# (SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv)
+# whole sign-off from a clean checkout: the 1.0 layout to GDS, the command, the project's own checks,
+# then the same for the ECO of release 1.1 (SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv)
 SIGNOFF_ARGS ?=
 
-signoff: layout-final
+signoff: signoff-base eco-signoff
+
+signoff-base: layout-final
 	@echo "signoff: the whole sign-off run on $(FLOW_DIR)/final"
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/rru $(SIGNOFF_ARGS)
 	$(MAKE) signoff-own

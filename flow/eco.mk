@@ -27,3 +27,77 @@ eco-src: $(ECO_DESIGN)
 
 eco-synth: $(ECO_DESIGN)
 	$(ECO_MAKE) synth
+
+# The ECO stage, on a copy of the 1.0 final database in a folder of its own
+ECO_FLOW := $(ECO_DIR)/rru
+ECO_START := $(FLOW_DIR)/final/rru.odb
+ECO_LIBS := $(SLOW_LIBS)
+ECO_TWINS := $(foreach vt,R L SL,$(foreach drive,1 2 3,DFFHQNx$(drive)_ASAP7_75t_$(vt)=SDFHx$(drive)_ASAP7_75t_$(vt)))
+
+.PHONY: eco eco-cones eco-layout
+
+$(ECO_FLOW)/change/changes.txt: $(ECO_SYNTH_DIR)/rru.v $(FLOW_DIR)/final/rru.v scripts/eco_cones.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --old $(FLOW_DIR)/final/rru.v --new $(ECO_SYNTH_DIR)/rru.v \
+	  $(addprefix --lib ,$(ECO_LIBS)) --hold scan_en=0 --hold test_mode=0 --inserted scan_out \
+	  $(addprefix --scan-twin ,$(ECO_TWINS)) --changes $@ --report $(@D)/cones.json
+
+# The patched copy's netlist comes from a make of its own, with that copy's design file
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_SYNTH_DIR)/rru.v: $(ECO_DESIGN) FORCE
+	@$(ECO_MAKE) --no-print-directory synth
+endif
+
+eco-cones: $(ECO_FLOW)/change/changes.txt
+
+$(ECO_FLOW)/change/rru_change.odb: $(ECO_FLOW)/change/changes.txt $(ECO_START) flow/eco_change.tcl flow/setup.tcl $(SDC_FILE)
+	@mkdir -p $(ECO_FLOW)/floorplan
+	cp $(FLOW_DIR)/floorplan/geometry.tcl $(ECO_FLOW)/floorplan/
+	FLOW_DIR=$(ECO_FLOW) ECO_START=$(ECO_START) ECO_CHANGES=$< \
+	  $(TIMED) $(ECO_FLOW)/change/time.txt $(call PNR_RUN,flow/eco_change.tcl,$(ECO_FLOW)/change/rru_change.log)
+
+$(ECO_FLOW)/final/rru.odb: $(ECO_FLOW)/change/rru_change.odb flow/final.tcl flow/setup.tcl
+	@mkdir -p $(@D)
+	FLOW_DIR=$(ECO_FLOW) FINAL_INPUT=change \
+	  $(TIMED) $(ECO_FLOW)/final/time.txt $(call PNR_RUN,flow/final.tcl,$(ECO_FLOW)/final/rru.log)
+
+$(ECO_FLOW)/final/rru.gds: $(ECO_FLOW)/final/rru.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_FLOW)/final/rru.def \
+	  --tech $(KLAYOUT_TECH) --lef $(GDS_LEFS) --gds $(GDS_CELLS) --empty 'fakeram.*' --out $@ \
+	  > $(ECO_FLOW)/final/rru_gds.log 2>&1 || { tail -20 $(ECO_FLOW)/final/rru_gds.log; exit 1; }
+	@tail -3 $(ECO_FLOW)/final/rru_gds.log
+
+$(ECO_FLOW)/final/rru.png: $(ECO_FLOW)/final/rru.odb flow/image.tcl
+	IMAGE_DEF=$(ECO_FLOW)/final/rru.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_TOOL) -no_init -no_splash -exit flow/image.tcl > $(ECO_FLOW)/final/rru_image.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/final/rru_image.log; exit 1; }
+
+eco-layout: $(ECO_FLOW)/final/rru.gds $(ECO_FLOW)/final/rru.png
+
+eco: eco-layout
+
+# Checks of the patched copy: lock, design and bench (in CI)
+ECO_SIGNOFF_CONFIG := signoff/rru_eco.toml
+
+.PHONY: eco-bench-check eco-signoff eco-own eco-equiv
+
+eco-bench-check: $(ECO_DESIGN)
+	@echo "eco-bench-check: lock, design and bench of the patched copy"
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 12 --out build/signoff/eco_bench
+
+# Whole sign-off of the ECO layout, then the project's own checks on it
+eco-signoff: eco-layout
+	@echo "eco-signoff: the whole sign-off run on $(ECO_FLOW)/final"
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --out build/signoff/rru_eco $(SIGNOFF_ARGS)
+	$(MAKE) eco-own
+
+eco-own: $(ECO_DESIGN)
+	$(ECO_MAKE) reset-x
+	python3 scripts/check_floorplan.py --def $(ECO_FLOW)/final/rru.def --platform $(PLATFORM_DIR)
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_FLOW)/final/rru.v
+	$(MAKE) layout-report REPORT_FLOW=$(ECO_FLOW)
+	@echo "eco-own: the project's own checks passed on the ECO layout"
+
+# Equivalence of the ECO layout's netlist with the patched RTL
+eco-equiv: $(ECO_DESIGN)
+	$(ECO_MAKE) equiv EQ_NETLIST=$(ECO_FLOW)/final/rru.v EQ_DIR=$(ECO_DIR)/equiv

@@ -1,12 +1,13 @@
 # Own layout checks
 
-REPORT_DIR := build/rru/report
+REPORT_FLOW ?= build/rru
+REPORT_DIR ?= $(REPORT_FLOW)/report
 REPORT_THREADS ?= 4
 
 # SLVT share, core_clk insertion and skew, and regfile slack at SS and FF of the routed layout
 layout-report:
-	@echo "layout-report: routed layout with its extracted parasitics"
-	python3 scripts/layout_check.py --def build/rru/final/rru.def --spef build/rru/final/rru.spef \
+	@echo "layout-report: routed layout of $(REPORT_FLOW) with its extracted parasitics"
+	python3 scripts/layout_check.py --def $(REPORT_FLOW)/final/rru.def --spef $(REPORT_FLOW)/final/rru.spef \
 	  --out $(REPORT_DIR)/final --threads $(REPORT_THREADS)
 
 # The same on the placed layout, with wires estimated and the clock tree still ideal
