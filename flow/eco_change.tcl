@@ -256,8 +256,8 @@ foreach net [$block getNets] {
 global_connect
 note "loads: $isolated buffers isolate the new loads of 1.0 nets, $moved_loads new pins moved onto them or onto nearer buffers of a tree"
 
-# Clock each new flop from the nearest leaf of core_clk that no clock gate
-# feeds and that has room: fewer sinks than the fullest such leaf
+# Leaves of core_clk that no clock gate feeds, with their sinks. A leaf has
+# room while it has fewer sinks than the fullest of them.
 proc ungated {net port} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {$port in [lmap bterm [$net getBTerms] { $bterm getName }]} {
@@ -302,30 +302,6 @@ foreach net [$block getNets] {
   set fullest [expr {max($fullest, $sinks)}]
 }
 note "[dict size $leaves] ungated leaves of $::env(SCAN_CLOCK), the fullest with $fullest sinks"
-
-foreach flop $new_flops {
-  lassign [$flop getLocation] x y
-  set best {}
-  set best_distance 0
-  dict for {name leaf} $leaves {
-    lassign $leaf sinks leaf_x leaf_y
-    if {$sinks >= $fullest} {
-      continue
-    }
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    fail "no ungated leaf with room for [$flop getName]"
-  }
-  [$flop findITerm CLK] connect [$block findNet $best]
-  dict set touched $best 1
-  dict set leaves $best [lreplace [dict get $leaves $best] 0 0 [expr {[lindex [dict get $leaves $best] 0] + 1}]]
-  note [format "clock: %s on %s, %.1f um from its buffer" [$flop getName] $best [expr {double($best_distance) / $dbu}]]
-}
 
 # Follow a chain net through buffers and inverters to the scan inputs and
 # scan outputs that it reaches
@@ -379,9 +355,11 @@ proc trace_chains {count} {
   return $chains
 }
 
-# Stitch each new flop into a core chain beside its nearest chained flop,
-# ahead of that flop's successor, keeping the chains within one flop of
-# each other
+# Clock and stitch each new flop beside its nearest chained flop whose leaf
+# is ungated and has room and whose chain may grow, keeping the chains
+# within one flop of each other. The flop takes that neighbour's leaf, so
+# its scan hops stay within one leaf, as in the 1.0 chains, where a hop
+# between leaves sees their skew and can miss hold.
 set core_chains $::env(SCAN_CHAINS)
 set chains [trace_chains $core_chains]
 set total [llength $new_flops]
@@ -394,12 +372,13 @@ set short [expr {$total / $core_chains}]
 set long_chains [expr {$total % $core_chains}]
 note "scan: [llength $new_flops] new flops into $core_chains chains of [join [lsort -integer -unique [dict values $lengths]] { or }] flops"
 
-set chain_of {}
+set enables {}
 dict for {index flops} $chains {
-  foreach flop $flops {
-    dict set chain_of [$flop getName] $index
+  foreach chained $flops {
+    lappend enables [list {*}[$chained getLocation] [[$chained findITerm SE] getNet]]
   }
 }
+set scan_buffers 0
 foreach flop $new_flops {
   set long 0
   foreach length [dict values $lengths] {
@@ -410,29 +389,65 @@ foreach flop $new_flops {
   lassign [$flop getLocation] x y
   set best {}
   set best_distance 0
-  set leaf [[$flop findITerm CLK] getNet]
   dict for {index flops} $chains {
     set length [dict get $lengths $index]
     if {$length > $short || ($length == $short && $long >= $long_chains)} {
       continue
     }
     foreach chained $flops {
+      set leaf [[[$chained findITerm CLK] getNet] getName]
+      if {![dict exists $leaves $leaf] || [lindex [dict get $leaves $leaf] 0] >= $fullest} {
+        continue
+      }
       lassign [$chained getLocation] chained_x chained_y
       set distance [expr {abs($chained_x - $x) + abs($chained_y - $y)}]
-      # a neighbour on the same clock leaf comes first, as in the 1.0 chains
-      if {[[$chained findITerm CLK] getNet] ne $leaf} {
-        incr distance [expr {1000 * $dbu}]
-      }
       if {$best eq "" || $distance < $best_distance} {
         set best [list $index $chained]
         set best_distance $distance
       }
     }
   }
+  # Where no such neighbour is left, take the nearest flop of a chain that
+  # may grow and the nearest ungated leaf with room: the hop then crosses
+  # leaves, and the repair below holds it
+  set leaf {}
   if {$best eq ""} {
-    fail "no chain takes [$flop getName]"
+    dict for {index flops} $chains {
+      set length [dict get $lengths $index]
+      if {$length > $short || ($length == $short && $long >= $long_chains)} {
+        continue
+      }
+      foreach chained $flops {
+        lassign [$chained getLocation] chained_x chained_y
+        set distance [expr {abs($chained_x - $x) + abs($chained_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $index $chained]
+          set best_distance $distance
+        }
+      }
+    }
+    set nearest_leaf {}
+    dict for {name entry} $leaves {
+      lassign $entry sinks leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$sinks < $fullest && ($nearest_leaf eq "" || $distance < $leaf_distance)} {
+        set nearest_leaf $name
+        set leaf_distance $distance
+      }
+    }
+    if {$best eq "" || $nearest_leaf eq ""} {
+      fail "no chain or no ungated leaf with room takes [$flop getName]"
+    }
+    set leaf [$block findNet $nearest_leaf]
   }
   lassign $best index chained
+  if {$leaf eq ""} {
+    set leaf [[$chained findITerm CLK] getNet]
+  }
+  [$flop findITerm CLK] connect $leaf
+  dict set touched [$leaf getName] 1
+  dict set leaves [$leaf getName] [lreplace [dict get $leaves [$leaf getName]] 0 0 \
+    [expr {[lindex [dict get $leaves [$leaf getName]] 0] + 1}]]
   set flops [dict get $chains $index]
   set position [lsearch -exact $flops $chained]
 
@@ -449,15 +464,42 @@ foreach flop $new_flops {
   set hop_net [$successor_pin getNet]
   dict set touched [$hop_net getName] 1
   $successor_pin disconnect
+
+  # A far scan input on a net that also carries logic would slow that logic,
+  # so it gets a buffer of its own beside the chained flop
+  if {$best_distance > 20 * $dbu && [llength [$hop_net getITerms]] > 1} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_scan_buffer_$scan_buffers]
+    set scan_net [odb::dbNet_create $block eco_scan_net_$scan_buffers]
+    [$buffer findITerm A] connect $hop_net
+    [$buffer findITerm Y] connect $scan_net
+    $buffer setLocation {*}[$chained getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    set hop_net $scan_net
+    incr scan_buffers
+  }
   [$flop findITerm SI] connect $hop_net
   $successor_pin connect [[$flop findITerm QN] getNet]
-  [$flop findITerm SE] connect [[$chained findITerm SE] getNet]
-  dict set touched [[[$chained findITerm SE] getNet] getName] 1
+  # scan enable from the nearest 1.0 scan flop, whichever its chain
+  lassign [$flop getLocation] x y
+  set enable {}
+  foreach entry $enables {
+    lassign $entry enable_x enable_y net
+    set distance [expr {abs($enable_x - $x) + abs($enable_y - $y)}]
+    if {$enable eq "" || $distance < $enable_distance} {
+      set enable $net
+      set enable_distance $distance
+    }
+  }
+  [$flop findITerm SE] connect $enable
+  dict set touched [$enable getName] 1
   dict set chains $index [linsert $flops $insert_at $flop]
   dict incr lengths $index
-  note [format "scan: %s into chain %d beside %s, %s" [$flop getName] $index [$chained getName] \
-    [expr {$best_distance >= 1000 * $dbu ? "on another leaf" : "on its leaf"}]]
+  note [format "scan: %s on %s, into chain %d beside %s, %.1f um away" [$flop getName] [$leaf getName] \
+    $index [$chained getName] [expr {double($best_distance) / $dbu}]]
 }
+global_connect
+note "scan: $scan_buffers buffers for far scan inputs"
 set chains [trace_chains $core_chains]
 set lengths [lmap index [dict keys $chains] { llength [dict get $chains $index] }]
 note "scan: core chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
@@ -476,10 +518,9 @@ proc hold_start_cells {hold} {
 }
 hold_start_cells 1
 detailed_placement
-hold_start_cells 0
 
-# Repair the new nets only: every 1.0 cell and net is held, so the repair can
-# size and buffer nothing but what was added
+# Repair the new nets only: every 1.0 cell and net is held, and stays locked
+# in place, so the repair can size, buffer and move nothing but what was added
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -495,8 +536,7 @@ report_timing $stage before_repair {slow fast}
 set cells_before [llength [$block getInsts]]
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-hold_start_cells 1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 hold_start_cells 0
 foreach inst [$block getInsts] {
@@ -522,7 +562,9 @@ foreach inst [$block getInsts] {
   lassign [dict get $start_places $name] x y orient master
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]
       || [$inst getPlacementStatus] ne [dict get $start_cells $name]} {
-    incr moved
+    if {[incr moved] <= 5} {
+      puts "  $name moved from $x $y $orient to [$inst getLocation] [$inst getOrient]"
+    }
   }
   if {[[$inst getMaster] getName] ne $master} {
     incr resized
