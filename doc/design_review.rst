@@ -168,3 +168,68 @@ These cases were found by reading the plan and the requirements a second time.
      - The decoder sends every source row, and the intake accepts and discards rows that no output
        row reads, without a ring row.
      - bench run ``layouts``
+
+Release 1.1 review
+------------------
+
+The plan for the frame counts of release 1.1, made as an ECO on the release 1.0 layout, had the
+same kind of review before any RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - Adding 0x003 to the tables' read mux changes the cone of ``acc_rdata[31:0]``, which takes in
+       the whole mux over about 3,200 table bits. Copying it adds over 1,000 cells, and sweeping the
+       old mux removes 1.0 cells, which the frozen placement forbids.
+     - serious
+     - The read mux and ``acc_rdata`` stay as in 1.0. The counts join after them, through a
+       registered select and a 2:1 select in front of the ring node's held answer.
+     - ECO run 007: 342 cells from the patched synthesis, 35 changed registers behind one 2:1 select
+       each, no 1.0 gate left without load; sign-off ``frozen``
+   * - 20
+     - Counting ``dec_valid & dec_ready`` in the counters puts 49 new endpoints behind the 420 ps
+       input budget of a south-edge pin, in the upper arm.
+     - serious
+     - The decision unit registers a pulse for each transferred refined record beside its
+       frame-done pulse, and the counters count pulses.
+     - ECO sign-off slack at SS; the five worst setup paths in run 007
+   * - 21
+     - The nearest clock leaf with room near the tables is most likely behind an entry clock gate,
+       so the counters would advance only when that entry is written.
+     - serious
+     - New flops go only on leaves of ``core_clk`` that no clock gate feeds.
+     - ECO stage (leaf choice printed for each flop); sign-off ``equiv`` and ``gatesim`` on the ECO
+       netlist
+   * - 22
+     - A count that saturates at 65,535 needs about 16 million cycles of refined traffic to reach,
+       so it could never be tested.
+     - serious
+     - The refined count takes 17 bits and holds every count up to 65,536 exactly. The frame count
+       takes [31:17] and wraps.
+     - bench run ``counts`` against the model, including a core reset in mid-frame and a read swept
+       across the frame end; model unit tests of a 65,536-macroblock frame and of the wrap
+   * - 23
+     - A write to 0x003 was planned to return bad address, but a write to the read-only 0x000
+       returns ok.
+     - minor
+     - A write to 0x003 returns ok and changes nothing.
+     - bench run ``counts``
+   * - 24
+     - Timing repair resizes a 1.0 cell and legalization moves it, so the frozen placement fails.
+     - minor
+     - Repair may size and buffer only added cells and nets: every 1.0 cell and net is held and
+       locked in place during it.
+     - ECO stage check of every 1.0 cell's place and master; sign-off ``frozen``
+   * - 25
+     - The existing timing ECO target writes into the 1.0 final folder, so the 1.0 sign-off would
+       read the ECO layout and the frozen start would be lost.
+     - minor
+     - The ECO builds in a folder of its own, and its frozen start is the 1.0 final layout.
+     - ``make signoff`` from a clean checkout gives both verdicts

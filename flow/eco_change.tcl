@@ -465,9 +465,10 @@ foreach flop $new_flops {
   dict set touched [$hop_net getName] 1
   $successor_pin disconnect
 
-  # A far scan input on a net that also carries logic would slow that logic,
-  # so it gets a buffer of its own beside the chained flop
-  if {$best_distance > 20 * $dbu && [llength [$hop_net getITerms]] > 1} {
+  # A far scan input on a 1.0 net would load its driver with a long wire,
+  # which the repair may not mend, so it gets a buffer of its own beside
+  # the chained flop
+  if {$best_distance > 10 * $dbu} {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_scan_buffer_$scan_buffers]
     set scan_net [odb::dbNet_create $block eco_scan_net_$scan_buffers]
     [$buffer findITerm A] connect $hop_net
