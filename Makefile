@@ -50,8 +50,24 @@ test: tools-check model-test cases-check bench-check eco-bench-check mutant-proo
 # then the same for the ECO of release 1.1 (SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv)
 SIGNOFF_ARGS ?=
 
-signoff: signoff-base eco-signoff
+SIGNOFF_JOBS ?= 4
 
+# Both layouts are signed off side by side, each run with SIGNOFF_JOBS jobs, and then checked by the
+# project's own scripts.
+signoff: layout-final eco-layout
+	@echo "signoff: 1.0 and ECO runs side by side, $(SIGNOFF_JOBS) jobs each, logs in build/signoff/*.log"
+	@mkdir -p build/signoff
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/rru $(SIGNOFF_ARGS) \
+	  > build/signoff/rru.log 2>&1 & base=$$!; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/rru_eco $(SIGNOFF_ARGS) \
+	  > build/signoff/rru_eco.log 2>&1; eco=$$?; \
+	  wait $$base; base=$$?; \
+	  cat build/signoff/rru.log build/signoff/rru_eco.log; \
+	  test $$base -eq 0 -a $$eco -eq 0
+	$(MAKE) signoff-own
+	$(MAKE) eco-own
+
+# One layout at a time
 signoff-base: layout-final
 	@echo "signoff: the whole sign-off run on $(FLOW_DIR)/final"
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/rru $(SIGNOFF_ARGS)

@@ -34,7 +34,7 @@ ECO_START := $(FLOW_DIR)/final/rru.odb
 ECO_LIBS := $(SLOW_LIBS)
 ECO_TWINS := $(foreach vt,R L SL,$(foreach drive,1 2 3,DFFHQNx$(drive)_ASAP7_75t_$(vt)=SDFHx$(drive)_ASAP7_75t_$(vt)))
 
-.PHONY: eco eco-cones eco-layout
+.PHONY: eco eco-cones eco-layout eco-map
 
 # Hold margin of the ECO's repair, in ps. The stage times on placement
 # estimates, where a 10 ps margin left a new scan hop 5 ps short at sign-off.
@@ -105,3 +105,10 @@ eco-own: $(ECO_DESIGN)
 # Equivalence of the ECO layout's netlist with the patched RTL
 eco-equiv: $(ECO_DESIGN)
 	$(ECO_MAKE) equiv EQ_NETLIST=$(ECO_FLOW)/final/rru.v EQ_DIR=$(ECO_DIR)/equiv
+
+# Map of the added cells over the 1.0 layout
+$(ECO_FLOW)/final/eco_map.png: $(ECO_FLOW)/final/rru.odb scripts/eco_map.py
+	python3 scripts/eco_map.py --start $(FLOW_DIR)/final/rru.def --final $(ECO_FLOW)/final/rru.def \
+	  --lef $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef) --png $@
+
+eco-map: $(ECO_FLOW)/final/eco_map.png
