@@ -112,3 +112,18 @@ $(ECO_FLOW)/final/eco_map.png: $(ECO_FLOW)/final/rru.odb scripts/eco_map.py
 	  --lef $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef) --png $@
 
 eco-map: $(ECO_FLOW)/final/eco_map.png
+
+# Hand-off views of the ECO layout, checked as for 1.0, with the LEF held
+# equal to 1.0's (its first line names the files it came from) and the
+# model arcs that moved listed
+.PHONY: eco-views
+eco-views:
+	$(MAKE) views
+	$(MAKE) views FLOW_DIR=$(ECO_FLOW)
+	@tail -n +2 $(FLOW_DIR)/views/rru.lef > $(ECO_DIR)/lef_base.txt
+	@tail -n +2 $(ECO_FLOW)/views/rru.lef > $(ECO_DIR)/lef_eco.txt
+	@cmp -s $(ECO_DIR)/lef_base.txt $(ECO_DIR)/lef_eco.txt \
+	  || { echo "eco-views: the ECO's LEF differs from 1.0's"; exit 1; }
+	@echo "eco-views: the ECO's LEF equals 1.0's"
+	python3 scripts/eco_arcs.py $(addprefix --before ,$(foreach corner,ss ff,$(FLOW_DIR)/views/work/arcs_model_$(corner).txt)) \
+	  $(addprefix --after ,$(foreach corner,ss ff,$(ECO_FLOW)/views/work/arcs_model_$(corner).txt)) | tee $(ECO_DIR)/arcs_moved.txt
