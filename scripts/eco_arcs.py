@@ -17,8 +17,8 @@ def arcs(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--before", nargs="+", required=True, help="arc files of the 1.0 views, one a corner")
-    parser.add_argument("--after", nargs="+", required=True, help="the same files of the ECO views")
+    parser.add_argument("--before", action="extend", nargs="+", required=True, help="arc files of the 1.0 views, one a corner")
+    parser.add_argument("--after", action="extend", nargs="+", required=True, help="the same files of the ECO views")
     parser.add_argument("--threshold", type=float, default=1.0, help="ps")
     args = parser.parse_args()
 
