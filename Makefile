@@ -13,7 +13,7 @@ include flow/eco.mk
 SIGNOFF_CONFIG := signoff/rru.toml
 CHECK_DIR := build/rru/checks
 
-.PHONY: test model-test cases cases-check bench-check early place-check signoff signoff-base signoff-own lock
+.PHONY: test test-timed model-test cases cases-check bench-check early place-check signoff signoff-base signoff-own lock
 
 # reference model and cases
 model-test:
@@ -43,8 +43,20 @@ early: layout
 place-check: layout-check
 
 # everything that CI runs
-test: tools-check model-test cases-check bench-check eco-bench-check mutant-proof reset-x layout equiv scan-shift early place-check
+TEST_STEPS := tools-check model-test cases-check bench-check eco-bench-check mutant-proof reset-x layout equiv \
+  scan-shift early place-check
+
+test: $(TEST_STEPS)
 	@echo "test: all steps passed"
+
+# The steps one at a time, each with its time
+test-timed:
+	@for step in $(TEST_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || exit 1; \
+	  echo "test-timed: $$step took $$(( $$(date +%s) - start )) s"; \
+	done
+	@echo "test-timed: all steps passed"
 
 # whole sign-off from a clean checkout: the 1.0 layout to GDS, the command, the project's own checks,
 # then the same for the ECO of release 1.1 (SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv)
