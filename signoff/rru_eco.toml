@@ -24,6 +24,31 @@ except = [
 ]
 reason = "the 51 added flops join ungated leaves of core_clk, so each is a new sink of the 1.0 tree"
 
+# The ECO's own goals. The patched synthesis gives 342 cells in the cones of
+# the new and changed registers (build/eco/rru/change/cones.json); at most
+# twice that may be added. The ECO stage routes 421 new nets and takes the
+# wires off 509 1.0 nets whose pins changed, so no more than those 930 may
+# be rerouted.
+[[goal]]
+figure = "cells_added"
+max = 684
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 930
+
 # modes
 [[mode]]
 name = "func"
