@@ -127,3 +127,8 @@ eco-views:
 	@echo "eco-views: the ECO's LEF equals 1.0's"
 	python3 scripts/eco_arcs.py $(addprefix --before ,$(foreach corner,ss ff,$(FLOW_DIR)/views/work/arcs_model_$(corner).txt)) \
 	  $(addprefix --after ,$(foreach corner,ss ff,$(ECO_FLOW)/views/work/arcs_model_$(corner).txt)) | tee $(ECO_DIR)/arcs_moved.txt
+
+# Worst setup and hold paths into and out of the added and changed registers
+.PHONY: eco-paths
+eco-paths: $(ECO_FLOW)/final/rru.odb flow/eco_paths.tcl
+	FLOW_DIR=$(ECO_FLOW) $(call PNR_RUN,flow/eco_paths.tcl,$(ECO_FLOW)/final/eco_paths.log) | grep "^\(eco paths\|setup\|hold\)"
