@@ -9,6 +9,25 @@ the block. Figures come from the whole sign-off run of the release layout (run 0
 08d572b), except where a command is named beside them. Those were measured on the release layout
 with that command.
 
+Release 1.1
+-----------
+
+Release 1.1 adds register 0x003, the frame counts (Cornwallite-RRU interface, section Frame
+counts). It was made as an ECO on the release 1.0 layout (run 007), so the outline, the pins and
+their order, the supply grid and the place and master of every 1.0 cell are those of release 1.0,
+and the LEF is the same file apart from its first line, which names its sources. The ECO adds 421
+cells, 51 of them flops, and routes 421 new nets and 509 changed ones. ``make eco-views`` builds
+the views of release 1.1 into ``build/eco/rru/views``, checks them as ``make views`` checks those of
+1.0, holds the LEF equal to 1.0's, and lists the model arcs that moved. Take the new Liberty, netlist,
+SPEF and GDS together, since the arcs below changed.
+
+ARCS_MOVED
+
+The new flops join ungated leaves of ``core_clk``, which adds up to a few ps of arrival at the
+registers of those leaves. The core scan chains hold 1,105 flops (chains 0 to 2, 6 and 9 to 15) or
+1,106 (chains 3 to 5, 7 and 8), and shift in one cycle more than their flops. Chains of 1,105 flops
+invert the bit and chains of 1,106 keep it. The ring chain is unchanged.
+
 Views
 -----
 

@@ -1,0 +1,112 @@
+007: frame counts as a functional ECO on the release layout
+===========================================================
+
+Release 1.1 adds register 0x003, the refined macroblocks of the last output frame and the count of
+frames since the last core reset. The floorplan, pins and timing models of release 1.0 are in chip
+integration, so the change is made as an ECO on the routed 1.0 database. The 1.0 RTL, bench and
+scripts are unchanged: ``make`` still rebuilds the 1.0 layout into ``build/rru``, and the patches in
+eco/ are applied to a copy in ``build/eco/src``.
+
+Method
+------
+
+``make eco`` runs these steps (flow/eco.mk):
+
+1. The patched copy is synthesized with the 1.0 settings: 69,751 cells against 68,986 for 1.0. The
+   difference is mostly synthesis taking other choices across the flat netlist, so it is no
+   measure of the change.
+2. ``scripts/eco_cones.py`` simulates the 1.0 final netlist and the patched synthesis on 4,096
+   random vectors, with registers, SRAM outputs and inputs as variables named alike in both, and
+   ``scan_en`` and ``test_mode`` low. It finds 51 new registers, none removed, and 35 whose next
+   state differs: ``u_ring_node.answer_rdata[31:0]`` and ``answer_status[2:0]``. For each of the
+   35 it finds a select s and a value a among the patched nets such that the new next state is
+   ``s ? a : the 1.0 next state``, and puts one 2:1 select (``AO22``, or ``OR2`` and ``AND2`` for
+   the constant status bits) in front of the register's D pin, so the 1.0 cone keeps its load. The
+   cones of the new registers are copied gate by gate, stopping at every net whose function equals
+   a 1.0 net's (79 nets reused). The estimate is 342 cells (291 gates and 51 flops), with no 1.0
+   gate left without a load.
+3. flow/eco_change.tcl reads a copy of ``build/rru/final/rru.odb`` and writes
+   ``build/eco/rru/change``. It takes the fill out, applies the edits, and starts each new cell at
+   the mean place of the cells that share its nets. The new loads of a 1.0 net hang on the nearest
+   buffer of its tree, and behind a buffer of their own where there are two or more (3 buffers:
+   the core reset, ``frame_done_valid`` and one more). Each new flop is clocked from the leaf of
+   its nearest chained flop whose leaf no clock gate feeds and has fewer sinks than the fullest
+   (50), and is stitched into that chain, so the chains stay within one flop of each other. A scan
+   input more than 10 um from its chained flop gets a buffer beside that flop (29). The cells are
+   legalized with every 1.0 cell locked, and repaired with every 1.0 cell and net held and locked,
+   so the repair can size, buffer and move only what was added. The 1.0 fill is put back where no
+   new cell covers it, the gaps are filled, and the changed nets are routed again incrementally.
+4. flow/final.tcl, the 1.0 final stage, writes the netlist, extracts parasitics and reports, and
+   the GDS is streamed as for 1.0.
+
+The whole stage takes 43 s and the final stage 14 s at 8 threads.
+
+Results of the ECO stage
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells in the cones, from the patched synthesis (the estimate)
+     - 342 (291 gates, 51 flops), 37.8 um2
+   * - cells added in all (sign-off ``cells_added``)
+     - 421: the 342, 3 load buffers, 29 scan-input buffers, 47 from repair
+   * - 1.0 cells moved, removed or resized
+     - 0, 0, 0 (checked by the stage and by sign-off ``frozen``)
+   * - hold buffers (``scripts/hold_buffers.py``)
+     - 2,439 against 2,427 in 1.0: 10 functional and 2 on scan hops added
+   * - fill cells
+     - 1,956 of 574,177 gave way to new cells, 193 added in the gaps
+   * - nets routed again
+     - 509 1.0 nets whose pins changed, and 421 new nets
+   * - global routing (incremental)
+     - no new congestion marker (the 27 reserve edges of 1.0 stay)
+   * - detailed routing
+     - 163 violations after the first pass, 0 after the sixth
+   * - wire length
+     - 636,472 um against 624,135 um
+   * - core scan chains
+     - 1,105 to 1,106 flops (1,102 to 1,103 in 1.0), ring chain 844
+   * - flow's final report, setup at SS / hold at FF / ``regfile``
+     - +24.9 ps / +9.1 ps / +53.4 ps (1.0: +25.0 / +8.9 / +53.5)
+
+The map shows where the added cells went (``make eco-map``): flops in blue, other cells in red, the
+1.0 cells faint and the SRAMs dark. Most sit between the ring node and the decision unit in the
+south. The scattered cells are the buffers of far scan inputs, each beside its chained flop.
+
+.. image:: 007_eco_map.png
+
+Attempts
+--------
+
+Earlier versions of the stage failed a check, each on a cause that the next one removed. All
+were judged with ``signoff run signoff/rru_eco.toml --only ...`` at 8 jobs.
+
+* The first patch took the count word into the answer through a select that synthesis folded into
+  the answer registers' enable, so the copied cones replaced the 1.0 ones and 71 1.0 gates were
+  left without a load. The registered select now comes one cycle early from the ring node's state
+  and the address, and the script puts the 2:1 select in front of the 1.0 cone.
+* The first placement reused the core reset's source net for the 49 counter resets. Under the
+  stage's placement estimates the reset paths of 1.0 registers fell to -48.5 ps, since the held
+  net could not be buffered. The new loads now sit behind a buffer of their own on the nearest
+  branch of the reset tree.
+* Sign-off then failed hold at FF by 5.0 ps on ``u_frame_count.running[0]`` to
+  ``u_search.g_lane[2].u_lane.diff_q[78]`` (scan input), a new scan hop between two leaves. The
+  flops were clocked from the nearest leaf and stitched beside the nearest chained flop of another
+  leaf. Each new flop now takes the leaf of its chained neighbour, and the repair holds to 20 ps
+  rather than 10, because the placement estimates read the hop several ps better than the
+  extraction.
+* Sign-off next failed slew at SS: a far scan input loaded a 1.0 driver, ``_077055_``, with a long
+  wire, 368 ps against 320. Such an input now gets a buffer beside the chained flop. A new flop's
+  scan enable is taken from the nearest scan flop, after a first try that took it from the chained
+  flop 145 um away cost a 1.0 path 4 ps of setup.
+
+After these, ``--only frozen,structure,slack,electrical`` passed on the layout that the clean run
+below rebuilt bit for bit.
+
+Sign-off
+--------
+
+SIGNOFF_EXCERPT
