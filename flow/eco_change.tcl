@@ -80,6 +80,9 @@ while {[gets $source line] >= 0} {
       if {[$block findInst $name] ne "NULL"} {
         fail "instance $name exists already"
       }
+      # Escape the brackets of a register's name, as the database holds the
+      # 1.0 registers, so that the DEF and the parasitics name it alike
+      set name [string map [list {[} {\[} {]} {\]}] $name]
       set inst [odb::dbInst_create $block $master $name]
       lappend new_cells $inst
       if {$kind eq "register"} {
