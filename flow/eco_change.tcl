@@ -281,6 +281,7 @@ proc ungated {net port} {
 }
 
 set leaves {}
+set leaf_places {}
 set fullest 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -302,6 +303,13 @@ foreach net [$block getNets] {
     }
   }
   dict set leaves [$net getName] [list $sinks {*}[$driver getLocation]]
+  set places {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend places {*}[[$iterm getInst] getLocation]
+    }
+  }
+  dict set leaf_places [$net getName] $places
   set fullest [expr {max($fullest, $sinks)}]
 }
 note "[dict size $leaves] ungated leaves of $::env(SCAN_CLOCK), the fullest with $fullest sinks"
@@ -358,11 +366,12 @@ proc trace_chains {count} {
   return $chains
 }
 
-# Clock and stitch each new flop beside its nearest chained flop whose leaf
-# is ungated and has room and whose chain may grow, keeping the chains
-# within one flop of each other. The flop takes that neighbour's leaf, so
-# its scan hops stay within one leaf, as in the 1.0 chains, where a hop
-# between leaves sees their skew and can miss hold.
+# Clock each new flop from the ungated leaf with room whose nearest sink
+# lies nearest to it, since the router joins the new sink to the leaf's wire
+# there. Then stitch it beside the nearest chained flop of a chain that may
+# grow, one on the same leaf first, so that the core chains stay within one
+# flop of each other and most new scan hops stay within one leaf, as in the
+# 1.0 chains, where a hop between leaves sees their skew.
 set core_chains $::env(SCAN_CHAINS)
 set chains [trace_chains $core_chains]
 set total [llength $new_flops]
@@ -382,71 +391,59 @@ dict for {index flops} $chains {
   }
 }
 set scan_buffers 0
+set same_leaf 0
 foreach flop $new_flops {
+  lassign [$flop getLocation] x y
+  set leaf_name {}
+  dict for {name entry} $leaves {
+    if {[lindex $entry 0] >= $fullest} {
+      continue
+    }
+    foreach {sink_x sink_y} [dict get $leaf_places $name] {
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$leaf_name eq "" || $distance < $leaf_distance} {
+        set leaf_name $name
+        set leaf_distance $distance
+      }
+    }
+  }
+  if {$leaf_name eq ""} {
+    fail "no ungated leaf with room for [$flop getName]"
+  }
+  set leaf [$block findNet $leaf_name]
+
   set long 0
   foreach length [dict values $lengths] {
     if {$length > $short} {
       incr long
     }
   }
-  lassign [$flop getLocation] x y
   set best {}
-  set best_distance 0
+  set best_key {}
   dict for {index flops} $chains {
     set length [dict get $lengths $index]
     if {$length > $short || ($length == $short && $long >= $long_chains)} {
       continue
     }
     foreach chained $flops {
-      set leaf [[[$chained findITerm CLK] getNet] getName]
-      if {![dict exists $leaves $leaf] || [lindex [dict get $leaves $leaf] 0] >= $fullest} {
-        continue
-      }
       lassign [$chained getLocation] chained_x chained_y
       set distance [expr {abs($chained_x - $x) + abs($chained_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
+      set key [list [expr {[[$chained findITerm CLK] getNet] ne $leaf}] $distance]
+      if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+          || ([lindex $key 0] == [lindex $best_key 0] && $distance < [lindex $best_key 1])} {
         set best [list $index $chained]
-        set best_distance $distance
+        set best_key $key
       }
     }
   }
-  # Where no such neighbour is left, take the nearest flop of a chain that
-  # may grow and the nearest ungated leaf with room: the hop then crosses
-  # leaves, and the repair below holds it
-  set leaf {}
   if {$best eq ""} {
-    dict for {index flops} $chains {
-      set length [dict get $lengths $index]
-      if {$length > $short || ($length == $short && $long >= $long_chains)} {
-        continue
-      }
-      foreach chained $flops {
-        lassign [$chained getLocation] chained_x chained_y
-        set distance [expr {abs($chained_x - $x) + abs($chained_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best [list $index $chained]
-          set best_distance $distance
-        }
-      }
-    }
-    set nearest_leaf {}
-    dict for {name entry} $leaves {
-      lassign $entry sinks leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$sinks < $fullest && ($nearest_leaf eq "" || $distance < $leaf_distance)} {
-        set nearest_leaf $name
-        set leaf_distance $distance
-      }
-    }
-    if {$best eq "" || $nearest_leaf eq ""} {
-      fail "no chain or no ungated leaf with room takes [$flop getName]"
-    }
-    set leaf [$block findNet $nearest_leaf]
+    fail "no chain takes [$flop getName]"
+  }
+  set best_distance [lindex $best_key 1]
+  if {![lindex $best_key 0]} {
+    incr same_leaf
   }
   lassign $best index chained
-  if {$leaf eq ""} {
-    set leaf [[$chained findITerm CLK] getNet]
-  }
   [$flop findITerm CLK] connect $leaf
   dict set touched [$leaf getName] 1
   dict set leaves [$leaf getName] [lreplace [dict get $leaves [$leaf getName]] 0 0 \
@@ -499,11 +496,12 @@ foreach flop $new_flops {
   dict set touched [$enable getName] 1
   dict set chains $index [linsert $flops $insert_at $flop]
   dict incr lengths $index
-  note [format "scan: %s on %s, into chain %d beside %s, %.1f um away" [$flop getName] [$leaf getName] \
-    $index [$chained getName] [expr {double($best_distance) / $dbu}]]
+  note [format "scan: %s on %s, %.1f um from its nearest sink, into chain %d beside %s, %.1f um away" \
+    [$flop getName] [$leaf getName] [expr {double($leaf_distance) / $dbu}] $index [$chained getName] \
+    [expr {double($best_distance) / $dbu}]]
 }
 global_connect
-note "scan: $scan_buffers buffers for far scan inputs"
+note "scan: $same_leaf new flops beside a chained flop of their own leaf, $scan_buffers buffers for far scan inputs"
 set chains [trace_chains $core_chains]
 set lengths [lmap index [dict keys $chains] { llength [dict get $chains $index] }]
 note "scan: core chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
