@@ -29,17 +29,20 @@ Method
    ``build/eco/rru/change``. It takes the fill out, applies the edits, and starts each new cell at
    the mean place of the cells that share its nets. The new loads of a 1.0 net hang on the nearest
    buffer of its tree, and behind a buffer of their own where there are two or more (3 buffers:
-   the core reset, ``frame_done_valid`` and one more). Each new flop is clocked from the leaf of
-   its nearest chained flop whose leaf no clock gate feeds and has fewer sinks than the fullest
-   (50), and is stitched into that chain, so the chains stay within one flop of each other. A scan
-   input more than 10 um from its chained flop gets a buffer beside that flop (29). The cells are
-   legalized with every 1.0 cell locked, and repaired with every 1.0 cell and net held and locked,
-   so the repair can size, buffer and move only what was added. The 1.0 fill is put back where no
-   new cell covers it, the gaps are filled, and the changed nets are routed again incrementally.
+   the core reset, ``frame_done_valid`` and one more). Each new flop is clocked from the ungated
+   leaf of ``core_clk`` with room (fewer sinks than the fullest, 50) whose nearest sink lies
+   nearest, at most 23.9 um away. It is stitched beside the nearest chained flop of a chain that
+   may still grow, one of its own leaf first (24 of the 51), so the core chains stay within one
+   flop of each other. A scan input more than 10 um from its chained flop gets a buffer beside that
+   flop (27), and scan enable comes from the nearest scan flop. The cells are legalized with every
+   1.0 cell locked, and repaired with every 1.0 cell and net held and locked, so the repair can
+   size, buffer and move only what was added. Hold is repaired to 20 ps. The 1.0 fill is put back
+   where no new cell covers it, the gaps are filled, and the changed nets are routed again
+   incrementally.
 4. flow/final.tcl, the 1.0 final stage, writes the netlist, extracts parasitics and reports, and
    the GDS is streamed as for 1.0.
 
-The whole stage takes 43 s and the final stage 14 s at 8 threads.
+The whole stage takes about 45 s and the final stage 14 s at 8 threads.
 
 Results of the ECO stage
 ------------------------
@@ -52,25 +55,27 @@ Results of the ECO stage
    * - cells in the cones, from the patched synthesis (the estimate)
      - 342 (291 gates, 51 flops), 37.8 um2
    * - cells added in all (sign-off ``cells_added``)
-     - 421: the 342, 3 load buffers, 29 scan-input buffers, 47 from repair
+     - 406: the 342, 3 load buffers, 27 scan-input buffers, 34 from repair
    * - 1.0 cells moved, removed or resized
      - 0, 0, 0 (checked by the stage and by sign-off ``frozen``)
    * - hold buffers (``scripts/hold_buffers.py``)
-     - 2,439 against 2,427 in 1.0: 10 functional and 2 on scan hops added
+     - 2,428 against 2,427 in 1.0: one functional added
    * - fill cells
-     - 1,956 of 574,177 gave way to new cells, 193 added in the gaps
+     - 1,919 of 574,177 gave way to new cells, 197 added in the gaps
    * - nets routed again
-     - 509 1.0 nets whose pins changed, and 421 new nets
+     - 500 1.0 nets whose pins changed, and 406 new nets
    * - global routing (incremental)
      - no new congestion marker (the 27 reserve edges of 1.0 stay)
    * - detailed routing
-     - 163 violations after the first pass, 0 after the sixth
+     - 140 violations after the first pass, 0 after the sixth
    * - wire length
-     - 636,472 um against 624,135 um
+     - 635,113 um against 624,135 um
    * - core scan chains
      - 1,105 to 1,106 flops (1,102 to 1,103 in 1.0), ring chain 844
+   * - cells, fill and taps aside
+     - 85,239 against 84,833
    * - flow's final report, setup at SS / hold at FF / ``regfile``
-     - +24.9 ps / +9.1 ps / +53.4 ps (1.0: +25.0 / +8.9 / +53.5)
+     - +24.9 ps / +9.0 ps / +53.4 ps (1.0: +25.0 / +8.9 / +53.5)
 
 The map shows where the added cells went (``make eco-map``): flops in blue, other cells in red, the
 1.0 cells faint and the SRAMs dark. Most sit between the ring node and the decision unit in the
@@ -103,8 +108,16 @@ were judged with ``signoff run signoff/rru_eco.toml --only ...`` at 8 jobs.
   scan enable is taken from the nearest scan flop, after a first try that took it from the chained
   flop 145 um away cost a 1.0 path 4 ps of setup.
 
-After these, ``--only frozen,structure,slack,electrical`` passed on the layout that the clean run
-below rebuilt bit for bit.
+* The layout of these fixes passed ``--only frozen,structure,slack,electrical``, and the clean
+  ``make signoff SIGNOFF_ARGS=--record`` of commit 7746675 gave SIGNOFF PASS for 1.0 (28 checks,
+  with the figures of run 006 exactly), but failed the ECO on one check: ``clocks`` found 14 clock
+  pins over the 60 ps slew limit at TT, the worst ``u_frame_count.running[4]$_DFF_P_/CLK`` at
+  151.2 ps. Taking the leaf of a far scan neighbour had hung flops on leaves 50 um and more away.
+  Every other check of that ECO run passed, ``drc``, ``ir``, ``gatesim``, ``frozen`` and ``sdc``
+  among them (its mutants were stopped unfinished). Each flop now takes the leaf whose nearest
+  sink lies nearest, and the scan neighbour follows the leaf. On the flow's parasitics the largest
+  clock slew at SS, 54.8 ps at a table clock gate, is the same as in 1.0, and no new flop is among
+  the six largest.
 
 Sign-off
 --------
