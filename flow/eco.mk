@@ -40,7 +40,8 @@ ECO_TWINS := $(foreach vt,R L SL,$(foreach drive,1 2 3,DFFHQNx$(drive)_ASAP7_75t
 # estimates, where a 10 ps margin left a new scan hop 5 ps short at sign-off.
 export ECO_HOLD_MARGIN ?= 20
 
-$(ECO_FLOW)/change/changes.txt: $(ECO_SYNTH_DIR)/rru.v $(FLOW_DIR)/final/rru.v scripts/eco_cones.py
+# The 1.0 final stage writes its netlist beside the database
+$(ECO_FLOW)/change/changes.txt: $(ECO_SYNTH_DIR)/rru.v $(ECO_START) scripts/eco_cones.py
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py --old $(FLOW_DIR)/final/rru.v --new $(ECO_SYNTH_DIR)/rru.v \
 	  $(addprefix --lib ,$(ECO_LIBS)) --hold scan_en=0 --hold test_mode=0 --inserted scan_out \
