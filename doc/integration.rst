@@ -15,8 +15,8 @@ Release 1.1
 Release 1.1 adds register 0x003, the frame counts (Cornwallite-RRU interface, section Frame
 counts). It was made as an ECO on the release 1.0 layout (run 007), so the outline, the pins and
 their order, the supply grid and the place and master of every 1.0 cell are those of release 1.0,
-and the LEF is the same file apart from its first line, which names its sources. The ECO adds 421
-cells, 51 of them flops, and routes 421 new nets and 509 changed ones. ``make eco-views`` builds
+and the LEF is the same file apart from its first line, which names its sources. The ECO adds 406
+cells, 51 of them flops, and routes 406 new nets and 500 changed ones. ``make eco-views`` builds
 the views of release 1.1 into ``build/eco/rru/views``, checks them as ``make views`` checks those of
 1.0, holds the LEF equal to 1.0's, and lists the model arcs that moved. Take the new Liberty, netlist,
 SPEF and GDS together, since the arcs below changed.

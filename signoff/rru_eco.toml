@@ -26,9 +26,10 @@ reason = "the 51 added flops join ungated leaves of core_clk, so each is a new s
 
 # The ECO's own goals. The patched synthesis gives 342 cells in the cones of
 # the new and changed registers (build/eco/rru/change/cones.json); at most
-# twice that may be added. The ECO stage routes 421 new nets and takes the
-# wires off 509 1.0 nets whose pins changed, so no more than those 930 may
-# be rerouted.
+# twice that may be added. The bound on rerouted nets, 930, is what the
+# ECO stage routed when the bound was set: 421 new nets and 509 1.0 nets
+# whose pins changed and whose wires it removes. The stage of run 007 routes
+# 406 and 500 of them.
 [[goal]]
 figure = "cells_added"
 max = 684
