@@ -21,7 +21,32 @@ the views of release 1.1 into ``build/eco/rru/views``, checks them as ``make vie
 1.0, holds the LEF equal to 1.0's, and lists the model arcs that moved. Take the new Liberty, netlist,
 SPEF and GDS together, since the arcs below changed.
 
-ARCS_MOVED
+Of the 144 arcs that ``make views`` compares a corner, 38 moved by more than 1 ps at SS and 19 at
+FF, through the new loads on clock leaves and on the ``dec_ready`` path. These moved by more than
+3 ps (``make eco-views``, run 007):
+
+==================  ==========================  ==========  ==========  ==========  ==========
+Pin                 Arc                         SS, 1.0     SS, 1.1     FF, 1.0     FF, 1.1
+==================  ==========================  ==========  ==========  ==========  ==========
+``dec_ready``       hold, falling               117.43 ps   129.11 ps   90.01 ps    96.41 ps
+``pix_tlast``       setup, rising               -17.66 ps   -8.57 ps    -32.53 ps   -28.60 ps
+``pix_tlast``       setup, falling              -17.40 ps   -9.98 ps    -27.37 ps   -23.25 ps
+``pix_tlast``       hold, rising                131.24 ps   124.27 ps
+``pix_tlast``       hold, falling               157.10 ps   151.84 ps
+``pix_tuser[15]``   setup, rising               -5.76 ps    -2.41 ps
+``pix_tuser[15]``   setup, falling              -1.45 ps    1.59 ps
+``dec_valid``       clock to output, max rise   587.10 ps   591.12 ps
+``dec_valid``       clock to output, max fall   581.39 ps   585.44 ps
+``dec_valid``       clock to output, min rise   507.59 ps   510.84 ps
+``dec_valid``       clock to output, min fall   502.13 ps   505.20 ps
+``scan_out[0]``     clock to output, max rise   511.78 ps   518.68 ps   288.48 ps   292.26 ps
+``scan_out[0]``     clock to output, max fall   520.56 ps   527.39 ps   293.75 ps   297.93 ps
+``scan_out[0]``     clock to output, min rise   445.77 ps   451.99 ps   252.49 ps   255.90 ps
+``scan_out[0]``     clock to output, min fall   454.08 ps   460.24 ps   257.05 ps   260.82 ps
+==================  ==========================  ==========  ==========  ==========  ==========
+
+An empty cell moved by 3 ps or less. Every port still meets its budget in the sign-off of the ECO
+layout (run 007).
 
 The new flops join ungated leaves of ``core_clk``, which adds up to a few ps of arrival at the
 registers of those leaves. The core scan chains hold 1,105 flops (chains 0 to 2, 6 and 9 to 15) or
