@@ -122,4 +122,50 @@ were judged with ``signoff run signoff/rru_eco.toml --only ...`` at 8 jobs.
 Sign-off
 --------
 
-SIGNOFF_EXCERPT
+Two clean clones, each with an empty build folder, were signed off. ``make signoff
+SIGNOFF_ARGS=--record`` of commit 7746675 rebuilt the 1.0 layout bit for bit (its DEF equals the
+release layout's) and gave ``SIGNOFF PASS rru: 28 passed`` with setup +27.0 ps and hold +8.0 ps,
+the figures of run 006; its own checks passed. Its ECO layout failed the clock slew item, as above.
+``make eco-signoff SIGNOFF_ARGS=--record`` of commit 1d43111, after the fix, rebuilt the 1.0 layout
+and the ECO (both DEFs equal to the working copy's) and took 1 h 14 min at 8 jobs::
+
+   PASS  frozen       7 of 7 items passed, 463 s
+         note: clock_tree: frozen.except allows 51 changes
+   PASS  slack        42 of 42 items passed, 1391 s
+   PASS  drc          3 of 3 items passed, 2493 s
+         note: the deck ran on 114 of the die's 570 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2557 s
+         note: survivor 27 (all): rru_refine_seq.sv:67: u_search.g_lane[1].best_slot[12] stuck at 1
+   PASS  clocks       16 of 16 items passed, 3859 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: cells_added=406 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=597
+            setup_slack_ns=0.026667 hold_slack_ns=0.008027 power_mw=63.806 ir_drop_pct=0.761
+   SIGNOFF PASS rru_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The survivor is mutant 26 of 1.0 under another number, proved silent by ``make mutant-proof``. The
+own checks (``make eco-own``) passed: the four-state reset simulation of the patched RTL (4 of 4),
+the floorplan check of the routed DEF (utilization of the L 53.3%, core chains of 1,105 to 1,106
+flops), the scan shift of all 17 chains of the ECO netlist, and the layout report (SLVT 6.3%,
+insertion 272.5 ps at SS, skew 31.2 / 27.8 ps, ``regfile`` +53.4 ps at SS and +12.6 ps hold at FF).
+``make eco-equiv`` proved the ECO netlist equal to the patched RTL (eqcheck: equivalent).
+
+The five worst paths, before (run 006) and after::
+
+   setup at SS                                         1.0      1.1
+     si_valid -> u_intake.slot_data[0][51]            27.0     26.7
+     si_valid -> u_intake.slot_data[0][52]            27.9     27.5
+     si_valid -> u_intake.slot_data[1][65]            31.1     30.7
+     si_valid -> u_intake.slot_data[1][52]            31.2     30.8
+     si_valid -> u_intake.slot_data[0][20]            31.3     30.9
+   hold at FF (func and shift alike)
+     ring_in_data[51] -> u_ring_node.stage_data[1][51]  8.0      8.0
+     ring_in_data[31] -> u_ring_node.stage_data[1][31]  8.5      8.5
+     ring_in_data[34] -> u_ring_node.stage_data[1][34]  9.1      9.1
+
+The new paths (``make eco-paths``, on the flow's extraction): the worst setup slack into or out of an
+added or changed register is +126.8 ps (``scan_en`` to a new flop's SE pin), and the worst of a
+functional path +179.1 ps (``u_frame_count.running[0]`` to ``count_word[16]``). The worst hold is
++16.8 ps, a scan hop into ``u_ring_node.answer_rdata[1]``, and +21.3 ps out of a new flop.
+
+Not run: ``--release`` on the ECO layout, further DRC draws, and one ``make signoff`` of 1d43111
+that gives both verdicts in a single run.

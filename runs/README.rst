@@ -84,3 +84,25 @@ cause and the fix. Slack is setup slack at the SS corner unless a column says ot
      - 84,833 (flow)
      - 13,227
      - 006_release_signoff.rst
+   * - 007 frame counts by ECO on the release layout, clock slew of a far leaf
+     - 7746675
+     - ECO GDS, SIGNOFF FAIL (clocks); 1.0 SIGNOFF PASS
+     - +27.0 (1.0)
+     - 0
+     - +8.0 (1.0)
+     - 0
+     - 0
+     - 84,833 (1.0)
+     - 13,227 (1.0)
+     - 007_frame_count_eco.rst
+   * - 007 frame counts by ECO, after the leaf fix
+     - 1d43111
+     - ECO GDS, SIGNOFF PASS
+     - +26.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 85,239 (flow)
+     - 13,279
+     - 007_frame_count_eco.rst

@@ -16,3 +16,20 @@ rru,setup_slack_ns,0.02703
 rru,synth_cells,68979
 rru,timed_endpoints,75598
 rru,wire_length_um,624135
+rru_eco,bench_passthrough_mb_cycles,3
+rru_eco,bench_refined_mb_cycles,234
+rru_eco,bench_traffic_end_ns,35276.8
+rru_eco,bench_traffic_start_ns,8689.8
+rru_eco,cell_area_um2,13279.2
+rru_eco,core_area_um2,50883
+rru_eco,die_area_um2,52907.9
+rru_eco,excepted_endpoints,1924
+rru_eco,exceptions,17
+rru_eco,hold_slack_ns,0.008027
+rru_eco,max_delays_ns,0.941
+rru_eco,period_ns,0.941
+rru_eco,power_mw,63.8057
+rru_eco,setup_slack_ns,0.026667
+rru_eco,synth_cells,69744
+rru_eco,timed_endpoints,75802
+rru_eco,wire_length_um,635113
