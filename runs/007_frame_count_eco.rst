@@ -147,7 +147,7 @@ own checks (``make eco-own``) passed: the four-state reset simulation of the pat
 the floorplan check of the routed DEF (utilization of the L 53.3%, core chains of 1,105 to 1,106
 flops), the scan shift of all 17 chains of the ECO netlist, and the layout report (SLVT 6.3%,
 insertion 272.5 ps at SS, skew 31.2 / 27.8 ps, ``regfile`` +53.4 ps at SS and +12.6 ps hold at FF).
-``make eco-equiv`` proved the ECO netlist equal to the patched RTL (eqcheck: equivalent).
+``make eco-equiv`` proved the ECO netlist equal to the patched RTL.
 
 The five worst paths, before (run 006) and after::
 
