@@ -13,7 +13,7 @@ include flow/eco.mk
 SIGNOFF_CONFIG := signoff/rru.toml
 CHECK_DIR := build/rru/checks
 
-.PHONY: test test-timed model-test cases cases-check bench-check early place-check signoff signoff-base signoff-own lock
+.PHONY: test test-timed model-test cases cases-check bench-check early place-check signoff signoff-own lock
 
 # reference model and cases
 model-test:
@@ -43,7 +43,7 @@ early: layout
 place-check: layout-check
 
 # everything that CI runs
-TEST_STEPS := tools-check model-test cases-check bench-check eco-bench-check mutant-proof reset-x layout equiv \
+TEST_STEPS := tools-check model-test cases-check bench-check mutant-proof reset-x layout equiv \
   scan-shift early place-check
 
 test: $(TEST_STEPS)
@@ -58,31 +58,14 @@ test-timed:
 	done
 	@echo "test-timed: all steps passed"
 
-# whole sign-off from a clean checkout: the 1.0 layout to GDS, the command, the project's own checks,
-# then the same for the ECO of release 1.1 (SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv)
+# whole sign-off from a clean checkout: the layout to GDS, the command, then the project's own checks
+# (SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv)
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 
-SIGNOFF_JOBS ?= 4
-
-# Both layouts are signed off side by side, each run with SIGNOFF_JOBS jobs, and then checked by the
-# project's own scripts.
-signoff: layout-final eco-layout
-	@echo "signoff: 1.0 and ECO runs side by side, $(SIGNOFF_JOBS) jobs each, logs in build/signoff/*.log"
-	@mkdir -p build/signoff
-	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/rru $(SIGNOFF_ARGS) \
-	  > build/signoff/rru.log 2>&1 & base=$$!; \
-	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/rru_eco $(SIGNOFF_ARGS) \
-	  > build/signoff/rru_eco.log 2>&1; eco=$$?; \
-	  wait $$base; base=$$?; \
-	  cat build/signoff/rru.log build/signoff/rru_eco.log; \
-	  test $$base -eq 0 -a $$eco -eq 0
-	$(MAKE) signoff-own
-	$(MAKE) eco-own
-
-# One layout at a time
-signoff-base: layout-final
-	@echo "signoff: the whole sign-off run on $(FLOW_DIR)/final"
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/rru $(SIGNOFF_ARGS)
+signoff: layout-final
+	@echo "signoff: the whole sign-off run on $(FLOW_DIR)/final, $(SIGNOFF_JOBS) jobs"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/rru $(SIGNOFF_ARGS)
 	$(MAKE) signoff-own
 
 signoff-own: reset-x layout-check layout-check-final layout-report

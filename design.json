@@ -22,6 +22,7 @@
     "rtl/rru_decision.sv",
     "rtl/rru_tables.sv",
     "rtl/rru_ring_node.sv",
+    "rtl/rru_frame_count.sv",
     "rtl/rru.sv"
   ],
   "inc": [],
@@ -71,7 +72,8 @@
       "+test=ring",
       "+test=ties",
       "+test=layouts",
-      "+test=errors"
+      "+test=errors",
+      "+test=counts"
     ]
   },
   "spec": "doc/spec.rst",

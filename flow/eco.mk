@@ -1,9 +1,13 @@
-# Release 1.1: frame counts as a functional ECO on the 1.0 layout
+# Functional ECO on the released layout
+#
+# A change comes as patches to a copy of the RTL and bench, named by
+# ECO_PATCHES, and is signed off by its own configuration, ECO_SIGNOFF_CONFIG.
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_SRC)/design.json
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?=
+ECO_SIGNOFF_CONFIG ?= signoff/rru_eco.toml
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) DESIGN=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
 
@@ -12,6 +16,7 @@ ECO_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) DESIGN=$(ECO_DESIGN) SYNTH_D
 # Copy the frozen RTL and bench and apply the patches. A patch that does not
 # apply exactly stops the build.
 $(ECO_DESIGN): $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv) scripts/eco_design.py
+	@test -n "$(ECO_PATCHES)" || { echo "eco-src: no change given, name its patches with ECO_PATCHES"; exit 1; }
 	@echo "eco-src: $(words $(ECO_PATCHES)) patches on a copy in $(ECO_SRC)"
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
@@ -81,8 +86,7 @@ eco-layout: $(ECO_FLOW)/final/rru.gds $(ECO_FLOW)/final/rru.png
 
 eco: eco-layout
 
-# Checks of the patched copy: lock, design and bench (in CI)
-ECO_SIGNOFF_CONFIG := signoff/rru_eco.toml
+# Checks of the patched copy: lock, design and bench
 
 .PHONY: eco-bench-check eco-signoff eco-own eco-equiv
 

@@ -71,12 +71,14 @@ module rru
   logic        acc_done;
   logic [2:0]  acc_status;
   logic [31:0] acc_rdata;
+  logic [31:0] frame_count_word;
 
   rru_ring_node u_ring_node (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_sync_n),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_sync_n),
+    .scan_en         (scan_en),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),
@@ -87,7 +89,8 @@ module rru
     .acc_wdata       (acc_wdata),
     .acc_done        (acc_done),
     .acc_status      (acc_status),
-    .acc_rdata       (acc_rdata)
+    .acc_rdata       (acc_rdata),
+    .count_word      (frame_count_word)
   );
 
   // tables and frame contexts
@@ -101,6 +104,7 @@ module rru
   logic [5:0]  bind_qp;
   logic        frame_done_valid;
   logic        frame_done_context;
+  logic        refined_done_valid;
   logic        win_stream_error;
   logic        pix_stream_error;
 
@@ -149,6 +153,7 @@ module rru
   rru_intake u_intake (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .si_valid        (si_valid),
     .si_ready        (si_ready),
     .si_data         (si_data),
@@ -189,6 +194,7 @@ module rru
   rru_classifier u_classifier (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .bank0             (bank0),
     .bank1             (bank1),
     .ctx0              (ctx0),
@@ -238,6 +244,7 @@ module rru
   rru_mb_queue u_mb_queue (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .push_valid    (scaled_valid),
     .push_entry    (scaled_entry),
     .almost_full   (queue_almost_full),
@@ -261,6 +268,7 @@ module rru
   rru_fetch u_fetch (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .fetch_valid    (fetch_valid),
     .fetch_entry    (fetch_entry),
     .fetch_advance  (fetch_advance),
@@ -289,6 +297,7 @@ module rru
   rru_win_in u_win_in (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .ref_tvalid   (ref_tvalid),
     .ref_tready   (ref_tready),
     .ref_tdata    (ref_tdata),
@@ -308,6 +317,7 @@ module rru
   rru_pix_in u_pix_in (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .pix_tvalid   (pix_tvalid),
     .pix_tready   (pix_tready),
     .pix_tdata    (pix_tdata),
@@ -374,6 +384,7 @@ module rru
   rru_decision u_decision (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .bank0              (bank0),
     .bank1              (bank1),
     .ctx0               (ctx0),
@@ -401,7 +412,18 @@ module rru
     .dec_ready          (dec_ready),
     .dec_data           (dec_data),
     .frame_done_valid   (frame_done_valid),
-    .frame_done_context (frame_done_context)
+    .frame_done_context (frame_done_context),
+    .refined_done_valid (refined_done_valid)
+  );
+
+  // refined macroblocks and frames on dec_*
+  rru_frame_count u_frame_count (
+    .clk          (core_clk),
+    .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
+    .refined_done (refined_done_valid),
+    .frame_done   (frame_done_valid),
+    .count_word   (frame_count_word)
   );
 
   // scan chains are stitched in the layout flow

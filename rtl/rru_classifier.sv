@@ -5,6 +5,7 @@ module rru_classifier
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  bank_t                 bank0,
   input  bank_t                 bank1,

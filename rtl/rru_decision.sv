@@ -5,6 +5,7 @@ module rru_decision
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  bank_t        bank0,
   input  bank_t        bank1,
@@ -38,7 +39,8 @@ module rru_decision
   output logic [127:0] dec_data,
 
   output logic         frame_done_valid,
-  output logic         frame_done_context
+  output logic         frame_done_context,
+  output logic         refined_done_valid
 );
 
   typedef enum logic [2:0] {
@@ -426,9 +428,11 @@ module rru_decision
     if (!rst_n) begin
       dec_valid <= 1'b0;
       frame_done_valid <= 1'b0;
+      refined_done_valid <= 1'b0;
     end else begin
       dec_valid <= record | (dec_valid & ~dec_ready);
       frame_done_valid <= dec_valid & dec_ready & decision[49];
+      refined_done_valid <= dec_valid & dec_ready & decision[44];
     end
   end
 

@@ -5,6 +5,7 @@ module rru_fetch
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        fetch_valid,
   input  mb_entry_t   fetch_entry,

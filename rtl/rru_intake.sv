@@ -5,6 +5,7 @@ module rru_intake
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  si_valid,
   output logic                  si_ready,

@@ -5,6 +5,7 @@ module rru_mb_queue
 (
   input  logic      clk,
   input  logic      rst_n,
+  input  logic      scan_en,
   input  logic      push_valid,
   input  mb_entry_t push_entry,
   output logic      almost_full,

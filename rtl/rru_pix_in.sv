@@ -5,6 +5,7 @@ module rru_pix_in
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         pix_tvalid,
   output logic         pix_tready,

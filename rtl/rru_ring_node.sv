@@ -7,6 +7,7 @@ module rru_ring_node
   input  logic        ring_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   input  logic        ring_in_valid,
   input  logic [63:0] ring_in_data,
@@ -19,13 +20,15 @@ module rru_ring_node
   output logic [31:0] acc_wdata,
   input  logic        acc_done,
   input  logic [2:0]  acc_status,
-  input  logic [31:0] acc_rdata
+  input  logic [31:0] acc_rdata,
+  input  logic [31:0] count_word
 );
 
   localparam int STAGES = 12;
 
   localparam logic [1:0] OP_READ = 2'd1;
   localparam logic [1:0] OP_WRITE = 2'd2;
+  localparam logic [11:0] COUNT_ADDR = 12'h003;
 
   // crossing signals
   logic        request;
@@ -271,9 +274,21 @@ module rru_ring_node
     end
   end
 
+  // select the frame counts for 0x003 in the cycle that takes the answer
+  // The counts join after the tables' answer, so that the tables' read mux
+  // and acc_rdata stay as they were before the counts were added.
+  logic count_select;
+
+  always_ff @(posedge core_clk) begin
+    count_select <= (core_state == CORE_ACCESS) && (acc_addr == COUNT_ADDR);
+  end
+
   // hold the answer while acknowledge is high
   always_ff @(posedge core_clk) begin
-    if ((core_state == CORE_ANSWER) && acc_done) begin
+    if (count_select) begin
+      answer_status <= ST_OK;
+      answer_rdata <= count_word;
+    end else if ((core_state == CORE_ANSWER) && acc_done) begin
       answer_status <= acc_status;
       answer_rdata <= (acc_status == ST_OK) ? acc_rdata : 32'd0;
     end

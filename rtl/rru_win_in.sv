@@ -5,6 +5,7 @@ module rru_win_in
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         ref_tvalid,
   output logic         ref_tready,

@@ -19,6 +19,7 @@ package rru_tb_pkg;
   localparam logic [11:0] REG_STATUS = 12'h000;
   localparam logic [11:0] REG_COMMIT = 12'h001;
   localparam logic [11:0] REG_CLEAR  = 12'h002;
+  localparam logic [11:0] REG_COUNTS = 12'h003;  // release 1.1
   localparam logic [11:0] REG_LAMBDA = 12'h040;
 
   localparam int RING_DELAY   = 12;
