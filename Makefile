@@ -33,7 +33,7 @@ lock:
 
 bench-check:
 	@echo "bench-check: lock, design, bench, coverage and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out build/signoff/bench
 
 # sign-off constraints check on the placed layout
 early: layout
@@ -44,19 +44,39 @@ place-check: layout-check
 
 # everything that CI runs
 TEST_STEPS := tools-check model-test cases-check bench-check mutant-proof reset-x layout equiv \
-  scan-shift early place-check
+  scan-shift early place-check hold-selects
 
 test: $(TEST_STEPS)
 	@echo "test: all steps passed"
 
-# The steps one at a time, each with its time
+# The steps side by side, each with its time. The layout and the bench
+# checks run at pinned thread counts (NUM_CORES, BENCH_JOBS), and the steps
+# that read the placed layout wait for it.
+BENCH_JOBS ?= 6
+TEST_JOBS ?= 6
+
 test-timed:
-	@for step in $(TEST_STEPS); do \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step || exit 1; \
-	  echo "test-timed: $$step took $$(( $$(date +%s) - start )) s"; \
-	done
-	@echo "test-timed: all steps passed"
+	@mkdir -p build/test
+	@rm -f build/test/times.txt
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target $(addprefix timed-,$(TEST_STEPS)) \
+	    BENCH_JOBS=$(BENCH_JOBS) || exit 1; \
+	  echo "test-timed: all steps passed in $$(( $$(date +%s) - start )) s"; \
+	  sort -n -k2 build/test/times.txt
+
+timed-%:
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $* || { echo "test-timed: $* failed"; exit 1; }; \
+	  end=$$(date +%s); \
+	  echo "test-timed: $* took $$(( end - start )) s"; \
+	  echo "$* $$(( start - $(TEST_START) )) $$(( end - $(TEST_START) ))" >> build/test/times.txt
+
+TEST_START := $(shell date +%s)
+
+# the steps that read the placed layout or the cell models wait for them
+timed-equiv timed-scan-shift timed-early timed-place-check timed-hold-selects: timed-layout
+timed-layout timed-scan-shift: timed-reset-x
+timed-reset-x timed-bench-check timed-mutant-proof timed-model-test timed-cases-check: timed-tools-check
 
 # whole sign-off from a clean checkout: the layout to GDS, the command, then the project's own checks
 # (SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv)
@@ -68,6 +88,6 @@ signoff: layout-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/rru $(SIGNOFF_ARGS)
 	$(MAKE) signoff-own
 
-signoff-own: reset-x layout-check layout-check-final layout-report
+signoff-own: reset-x layout-check layout-check-final layout-report hold-selects routed-cells
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/final/rru.v
 	@echo "signoff-own: the project's own checks passed"

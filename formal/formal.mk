@@ -38,3 +38,44 @@ mutant-proof: $(FORMAL_DIR)/start_pairs.svh $(FORMAL_DIR)/held_pairs.svh \
 	$(call formal_task,proof,lane 1 valid stuck at 1 against the RTL by induction,PASS)
 	$(call formal_task,observe,lane 1 valid stuck at 0 against the RTL by bounded search,FAIL)
 	@echo "mutant-proof: mutant 26 changes no output, and the observable mutant was caught"
+
+# Release 1.2 against release 1.1, register by register. The reference is
+# the RTL of the commit that took release 1.1 into rtl/.
+RELEASE_BASE := 6a722d7
+RELEASE_DIR := build/release_equiv
+RELEASE_MODELS := $(addprefix --macro-model ,$(MACRO_MODELS))
+RELEASE_ARGS = --changes formal/release_changes.toml --param LANES=$(LANES) --hold scan_en=0 $(RELEASE_MODELS)
+
+.PHONY: release-equiv release-equiv-bad
+
+$(RELEASE_DIR)/base/files.txt:
+	@echo "release-equiv: release 1.1's RTL from commit $(RELEASE_BASE)"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@git archive $(RELEASE_BASE) rtl design.json | tar -x -C $(@D) \
+	  || { echo "release-equiv: commit $(RELEASE_BASE) is not in this checkout's history"; exit 1; }
+	@python3 -c "import json; print('\n'.join('$(@D)/' + f for f in json.load(open('$(@D)/design.json'))['files']))" > $@
+
+release-equiv: $(RELEASE_DIR)/base/files.txt
+	@echo "release-equiv: the RTL against release 1.1, each clock gate taken as its registers' enable"
+	@printf '%s\n' $(RTL_FILES) > $(RELEASE_DIR)/files.txt
+	python3 scripts/release_equiv.py --ref $< --new $(RELEASE_DIR)/files.txt $(RELEASE_ARGS) --out $(RELEASE_DIR)/proof
+
+# The same on a copy with one wrong enable, which must not prove: each slot
+# of the window input's expected addresses loads on every request.
+release-equiv-bad: $(RELEASE_DIR)/base/files.txt
+	@echo "release-equiv-bad: a copy of the RTL with one wrong enable must fail"
+	@rm -rf $(RELEASE_DIR)/bad
+	@mkdir -p $(RELEASE_DIR)/bad
+	@cp -r rtl design.json $(RELEASE_DIR)/bad/
+	@sed -i 's/assign expected_load = req_valid & (request_slot == 1.(s));/assign expected_load = req_valid;/' \
+	  $(RELEASE_DIR)/bad/rtl/rru_win_in.sv
+	@! cmp -s rtl/rru_win_in.sv $(RELEASE_DIR)/bad/rtl/rru_win_in.sv \
+	  || { echo "release-equiv-bad: the enable to break was not found"; exit 1; }
+	@printf '$(RELEASE_DIR)/bad/%s\n' $(RTL_FILES) > $(RELEASE_DIR)/bad/files.txt
+	@python3 scripts/release_equiv.py --ref $< --new $(RELEASE_DIR)/bad/files.txt $(RELEASE_ARGS) \
+	  --out $(RELEASE_DIR)/bad/proof > $(RELEASE_DIR)/bad/proof.log 2>&1; status=$$?; \
+	  cat $(RELEASE_DIR)/bad/proof.log; \
+	  test $$status -ne 0 && grep -q "not proved" $(RELEASE_DIR)/bad/proof.log \
+	  || { echo "release-equiv-bad: the wrong enable was not caught"; exit 1; }
+	@echo "release-equiv-bad: the wrong enable was caught"

@@ -17,3 +17,18 @@ layout-report-placed:
 	  --threads $(REPORT_THREADS)
 
 .PHONY: layout-report layout-report-placed
+
+# Release 1.2 goals the command does not measure: flops left with a hold
+# select at synthesis, and routed cells with fill and taps aside
+MAX_HOLD_SELECTS ?= 1500
+MAX_ROUTED_CELLS ?= 82000
+
+hold-selects: $(SYNTH_NETLIST)
+	@echo "hold-selects: flops with a hold select in $(SYNTH_NETLIST), at most $(MAX_HOLD_SELECTS)"
+	python3 scripts/hold_selects.py $(SYNTH_NETLIST) --max-selects $(MAX_HOLD_SELECTS) --list $(SYNTH_DIR)/hold_selects.txt
+
+routed-cells:
+	@echo "routed-cells: cells of $(FLOW_DIR)/final/rru.v, at most $(MAX_ROUTED_CELLS)"
+	python3 scripts/hold_selects.py $(FLOW_DIR)/final/rru.v --max-cells $(MAX_ROUTED_CELLS)
+
+.PHONY: hold-selects routed-cells

@@ -12,6 +12,16 @@ synth = "$build/synth/rru.v"
 def = "$build/final/rru.def"
 gds = "$build/final/rru.gds"
 
+# Release 1.2 recovers power and area by register clock gating. Release
+# 1.1 drew 63.806 mW with the workload and synthesized to 69,744 cells.
+[[goal]]
+figure = "power_mw"
+max = 58.0
+
+[[goal]]
+figure = "synth_cells"
+max = 66000
+
 # modes
 [[mode]]
 name = "func"
