@@ -209,7 +209,10 @@ module rru_classifier
   logic         g_scaled;
   logic         g_has_right;
   logic         g_has_below;
+  // Each member is written on its own gated clock, which lint would report as several drivers.
+  /* verilator lint_off MULTIDRIVEN */
   source_t      group [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [15:0]  gathered_mode;
   logic [3:0]   member;
   logic signed [13:0] member_x [4];
@@ -282,20 +285,66 @@ module rru_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
+  // take the frame size while the walk is idle
+  logic walk_size_load;
+  logic walk_size_clk;
+
+  assign walk_size_load = !walk_active;
+
+  rru_clock_gate u_walk_size_gate (
+    .clk         (clk),
+    .enable      (walk_size_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_size_clk)
+  );
+
+  always_ff @(posedge walk_size_clk) begin
+    walk_bank <= start_bank;
+    walk_w_m1 <= start_bank ? bank1.frame_w_m1 : bank0.frame_w_m1;
+    walk_h_m1 <= start_bank ? bank1.frame_h_m1 : bank0.frame_h_m1;
+  end
+
+  // step the column on every issue
+  logic walk_x_load;
+  logic walk_x_clk;
+
+  assign walk_x_load = !walk_active || issue;
+
+  rru_clock_gate u_walk_x_gate (
+    .clk         (clk),
+    .enable      (walk_x_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_x_clk)
+  );
+
+  always_ff @(posedge walk_x_clk) begin
     if (!walk_active) begin
-      walk_bank <= start_bank;
-      walk_x    <= '0;
-      walk_y    <= '0;
-      walk_w_m1 <= start_bank ? bank1.frame_w_m1 : bank0.frame_w_m1;
-      walk_h_m1 <= start_bank ? bank1.frame_h_m1 : bank0.frame_h_m1;
-    end else if (issue) begin
-      if (walk_x == walk_w_m1) begin
-        walk_x <= '0;
-        walk_y <= walk_y + 8'd1;
-      end else begin
-        walk_x <= walk_x + 8'd1;
-      end
+      walk_x <= '0;
+    end else if (walk_x == walk_w_m1) begin
+      walk_x <= '0;
+    end else begin
+      walk_x <= walk_x + 8'd1;
+    end
+  end
+
+  // step the row at the end of each row
+  logic walk_y_load;
+  logic walk_y_clk;
+
+  assign walk_y_load = !walk_active || (issue && walk_x == walk_w_m1);
+
+  rru_clock_gate u_walk_y_gate (
+    .clk         (clk),
+    .enable      (walk_y_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_y_clk)
+  );
+
+  always_ff @(posedge walk_y_clk) begin
+    if (!walk_active) begin
+      walk_y <= '0;
+    end else begin
+      walk_y <= walk_y + 8'd1;
     end
   end
 
@@ -325,15 +374,27 @@ module rru_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (f1_accept) begin
-      f1_position.x              <= walk_x;
-      f1_position.y              <= walk_y;
-      f1_position.frame_context  <= walk_context;
-      f1_position.bank           <= walk_bank;
-      f1_position.row_last       <= walk_x == walk_w_m1;
-      f1_position.frame_last_row <= walk_y == walk_h_m1;
-    end
+  // Each stage register loads on its stage's accept, as the hold select did, so that every stage
+  // register keeps exactly release 1.1's contents.
+  logic f1_load;
+  logic f1_clk;
+
+  assign f1_load = f1_accept;
+
+  rru_clock_gate u_f1_gate (
+    .clk         (clk),
+    .enable      (f1_load),
+    .test_enable (scan_en),
+    .gated_clk   (f1_clk)
+  );
+
+  always_ff @(posedge f1_clk) begin
+    f1_position.x              <= walk_x;
+    f1_position.y              <= walk_y;
+    f1_position.frame_context  <= walk_context;
+    f1_position.bank           <= walk_bank;
+    f1_position.row_last       <= walk_x == walk_w_m1;
+    f1_position.frame_last_row <= walk_y == walk_h_m1;
   end
 
   assign f1_tiles = f1_position.bank ? bank1.tiles : bank0.tiles;
@@ -378,12 +439,23 @@ module rru_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (f2_accept) begin
-      f2_position <= f1_position;
-      f2_contains <= f1_contains;
-      f2_seam     <= |f1_band;
-    end
+  // load the stage when a macroblock enters it
+  logic f2_load;
+  logic f2_clk;
+
+  assign f2_load = f2_accept;
+
+  rru_clock_gate u_f2_gate (
+    .clk         (clk),
+    .enable      (f2_load),
+    .test_enable (scan_en),
+    .gated_clk   (f2_clk)
+  );
+
+  always_ff @(posedge f2_clk) begin
+    f2_position <= f1_position;
+    f2_contains <= f1_contains;
+    f2_seam     <= |f1_band;
   end
 
   always_comb begin
@@ -406,20 +478,31 @@ module rru_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (f3_accept) begin
-      f3_position <= f2_position;
-      f3_owned    <= f2_owned;
-      f3_owner    <= f2_owner;
-      f3_seam     <= f2_seam;
-      f3_dx       <= f2_position.x - f2_tile.x0;
-      f3_dy       <= f2_position.y - f2_tile.y0;
-      f3_inverse  <= f2_tile.inverse;
-      f3_scaled   <= f2_tile.scale != UNIT_SCALE;
-      f3_base     <= f2_tile.ring_word_base;
-      f3_w_m1     <= f2_tile.src_w_m1;
-      f3_h_m1     <= f2_tile.src_h_m1;
-    end
+  // load the stage when a macroblock enters it
+  logic f3_load;
+  logic f3_clk;
+
+  assign f3_load = f3_accept;
+
+  rru_clock_gate u_f3_gate (
+    .clk         (clk),
+    .enable      (f3_load),
+    .test_enable (scan_en),
+    .gated_clk   (f3_clk)
+  );
+
+  always_ff @(posedge f3_clk) begin
+    f3_position <= f2_position;
+    f3_owned    <= f2_owned;
+    f3_owner    <= f2_owner;
+    f3_seam     <= f2_seam;
+    f3_dx       <= f2_position.x - f2_tile.x0;
+    f3_dy       <= f2_position.y - f2_tile.y0;
+    f3_inverse  <= f2_tile.inverse;
+    f3_scaled   <= f2_tile.scale != UNIT_SCALE;
+    f3_base     <= f2_tile.ring_word_base;
+    f3_w_m1     <= f2_tile.src_w_m1;
+    f3_h_m1     <= f2_tile.src_h_m1;
   end
 
   // map the offsets into the source through r
@@ -431,19 +514,30 @@ module rru_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (f4_accept) begin
-      f4_position <= f3_position;
-      f4_owned    <= f3_owned;
-      f4_owner    <= f3_owner;
-      f4_seam     <= f3_seam;
-      f4_px       <= 10'((20'(f3_dx) * 20'(f3_inverse)) >> 10);
-      f4_py       <= 10'((20'(f3_dy) * 20'(f3_inverse)) >> 10);
-      f4_scaled   <= f3_scaled;
-      f4_base     <= f3_base;
-      f4_w_m1     <= f3_w_m1;
-      f4_h_m1     <= f3_h_m1;
-    end
+  // load the stage when a macroblock enters it
+  logic f4_load;
+  logic f4_clk;
+
+  assign f4_load = f4_accept;
+
+  rru_clock_gate u_f4_gate (
+    .clk         (clk),
+    .enable      (f4_load),
+    .test_enable (scan_en),
+    .gated_clk   (f4_clk)
+  );
+
+  always_ff @(posedge f4_clk) begin
+    f4_position <= f3_position;
+    f4_owned    <= f3_owned;
+    f4_owner    <= f3_owner;
+    f4_seam     <= f3_seam;
+    f4_px       <= 10'((20'(f3_dx) * 20'(f3_inverse)) >> 10);
+    f4_py       <= 10'((20'(f3_dy) * 20'(f3_inverse)) >> 10);
+    f4_scaled   <= f3_scaled;
+    f4_base     <= f3_base;
+    f4_w_m1     <= f3_w_m1;
+    f4_h_m1     <= f3_h_m1;
   end
 
   // clamp into the source and list the ring words the group needs
@@ -466,22 +560,33 @@ module rru_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r_accept) begin
-      r_position      <= f4_position;
-      r_owned         <= f4_owned;
-      r_owner         <= f4_owner;
-      r_seam          <= f4_seam;
-      r_scaled        <= f4_scaled;
-      r_has_right     <= f4_has_right;
-      r_has_below     <= f4_has_below;
-      r_column        <= f4_column;
-      r_sy_low        <= f4_sy[1:0];
-      r_need          <= f4_need;
-      r_words         <= f4_words;
-      r_rows_ok_early <= !f4_owned || (rows_received[f4_position.frame_context][f4_owner] >= f4_need);
-      r_offset_early  <= ring_offset[f4_position.frame_context][f4_owner];
-    end
+  // load the stage when a macroblock enters it
+  logic r_load;
+  logic r_clk;
+
+  assign r_load = r_accept;
+
+  rru_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (r_load),
+    .test_enable (scan_en),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_position      <= f4_position;
+    r_owned         <= f4_owned;
+    r_owner         <= f4_owner;
+    r_seam          <= f4_seam;
+    r_scaled        <= f4_scaled;
+    r_has_right     <= f4_has_right;
+    r_has_below     <= f4_has_below;
+    r_column        <= f4_column;
+    r_sy_low        <= f4_sy[1:0];
+    r_need          <= f4_need;
+    r_words         <= f4_words;
+    r_rows_ok_early <= !f4_owned || (rows_received[f4_position.frame_context][f4_owner] >= f4_need);
+    r_offset_early  <= ring_offset[f4_position.frame_context][f4_owner];
   end
 
   // wait for the group's source rows, rechecking every cycle
@@ -590,19 +695,70 @@ module rru_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (vec_rd_en && vec_rd_grant && !pick[1]) begin
-      cache_tag <= pick_address;
-    end
-    if (mode_rd_en && mode_rd_grant) begin
-      mode_cache_tag <= mode_tag;
-    end
-    if (delivery_valid && delivery_from_read && !delivery_word[1]) begin
-      cache_data <= vec_rd_data;
-    end
-    if (mode_delivery_valid && mode_delivery_from_read) begin
-      mode_cache_data <= mode_rd_data;
-    end
+  // tag a cached word when it is read
+  logic cache_tag_load;
+  logic cache_tag_clk;
+
+  assign cache_tag_load = vec_rd_en && vec_rd_grant && !pick[1];
+
+  rru_clock_gate u_cache_tag_gate (
+    .clk         (clk),
+    .enable      (cache_tag_load),
+    .test_enable (scan_en),
+    .gated_clk   (cache_tag_clk)
+  );
+
+  always_ff @(posedge cache_tag_clk) begin
+    cache_tag <= pick_address;
+  end
+
+  logic mode_cache_tag_load;
+  logic mode_cache_tag_clk;
+
+  assign mode_cache_tag_load = mode_rd_en && mode_rd_grant;
+
+  rru_clock_gate u_mode_cache_tag_gate (
+    .clk         (clk),
+    .enable      (mode_cache_tag_load),
+    .test_enable (scan_en),
+    .gated_clk   (mode_cache_tag_clk)
+  );
+
+  always_ff @(posedge mode_cache_tag_clk) begin
+    mode_cache_tag <= mode_tag;
+  end
+
+  // keep the read data a cycle later
+  logic cache_data_load;
+  logic cache_data_clk;
+
+  assign cache_data_load = delivery_valid && delivery_from_read && !delivery_word[1];
+
+  rru_clock_gate u_cache_data_gate (
+    .clk         (clk),
+    .enable      (cache_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (cache_data_clk)
+  );
+
+  always_ff @(posedge cache_data_clk) begin
+    cache_data <= vec_rd_data;
+  end
+
+  logic mode_cache_data_load;
+  logic mode_cache_data_clk;
+
+  assign mode_cache_data_load = mode_delivery_valid && mode_delivery_from_read;
+
+  rru_clock_gate u_mode_cache_data_gate (
+    .clk         (clk),
+    .enable      (mode_cache_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (mode_cache_data_clk)
+  );
+
+  always_ff @(posedge mode_cache_data_clk) begin
+    mode_cache_data <= mode_rd_data;
   end
 
   // pass each delivery to the gather stage
@@ -631,18 +787,49 @@ module rru_classifier
   assign lane_first     = delivered_word[32 * delivery_lane +: 29];
   assign lane_second    = delivered_word[32 * lane_next +: 29];
 
-  always_ff @(posedge clk) begin
-    if (delivery_valid) begin
-      if (!delivery_word[0]) begin
-        group[{1'b0, delivery_word[1]}] <= lane_first;
+  // write each member on its own gated clock
+  logic [3:0] group_load;
+  logic [3:0] group_clk;
+
+  assign group_load[0] = delivery_valid && !delivery_word[0] && !delivery_word[1];
+  assign group_load[1] = delivery_valid && !delivery_word[0] && delivery_word[1];
+  assign group_load[2] = delivery_valid && (delivery_word[0] || delivery_lane != 2'd3) && !delivery_word[1];
+  assign group_load[3] = delivery_valid && (delivery_word[0] || delivery_lane != 2'd3) && delivery_word[1];
+
+  for (genvar m = 0; m < 4; m++) begin : g_member
+    rru_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (group_load[m]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk[m])
+    );
+
+    if (m < 2) begin : g_first
+      always_ff @(posedge group_clk[m]) begin
+        group[m] <= lane_first;
       end
-      if (delivery_word[0] || delivery_lane != 2'd3) begin
-        group[{1'b1, delivery_word[1]}] <= lane_second;
+    end else begin : g_second
+      always_ff @(posedge group_clk[m]) begin
+        group[m] <= lane_second;
       end
     end
-    if (mode_delivery_valid) begin
-      gathered_mode <= delivered_mode[16 * mode_delivery_lane +: 16];
-    end
+  end
+
+  // take the mode of the delivered word
+  logic gathered_mode_load;
+  logic gathered_mode_clk;
+
+  assign gathered_mode_load = mode_delivery_valid;
+
+  rru_clock_gate u_gathered_mode_gate (
+    .clk         (clk),
+    .enable      (gathered_mode_load),
+    .test_enable (scan_en),
+    .gated_clk   (gathered_mode_clk)
+  );
+
+  always_ff @(posedge gathered_mode_clk) begin
+    gathered_mode <= delivered_mode[16 * mode_delivery_lane +: 16];
   end
 
   always_ff @(posedge clk) begin
@@ -653,16 +840,27 @@ module rru_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r_finish) begin
-      d_position  <= r_position;
-      d_owned     <= r_owned;
-      d_owner     <= r_owner;
-      d_seam      <= r_seam;
-      d_scaled    <= r_scaled;
-      d_has_right <= r_has_right;
-      d_has_below <= r_has_below;
-    end
+  // load the stage when a macroblock leaves the reads
+  logic d_load;
+  logic d_clk;
+
+  assign d_load = r_finish;
+
+  rru_clock_gate u_d_gate (
+    .clk         (clk),
+    .enable      (d_load),
+    .test_enable (scan_en),
+    .gated_clk   (d_clk)
+  );
+
+  always_ff @(posedge d_clk) begin
+    d_position  <= r_position;
+    d_owned     <= r_owned;
+    d_owner     <= r_owner;
+    d_seam      <= r_seam;
+    d_scaled    <= r_scaled;
+    d_has_right <= r_has_right;
+    d_has_below <= r_has_below;
   end
 
   // hold the macroblock while its last delivery is written
@@ -794,13 +992,29 @@ module rru_classifier
     end
   end
 
+  // take the output row when the sweep starts
+  logic sweep_load;
+  logic sweep_clk;
+
+  assign sweep_load = sweep_start;
+
+  rru_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_load),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
+    sweep_context  <= r_position.frame_context;
+    sweep_bank     <= r_position.bank;
+    sweep_y        <= r_position.y;
+    sweep_last_row <= r_position.frame_last_row;
+  end
+
   always_ff @(posedge clk) begin
     if (sweep_start) begin
-      sweep_tile     <= 4'd0;
-      sweep_context  <= r_position.frame_context;
-      sweep_bank     <= r_position.bank;
-      sweep_y        <= r_position.y;
-      sweep_last_row <= r_position.frame_last_row;
+      sweep_tile <= 4'd0;
     end else if (sweep_busy) begin
       sweep_tile <= sweep_tile + 4'd1;
     end

@@ -158,50 +158,71 @@ module rru_fetch
   end
 
   // capture the entry under the fetch pointer
-  always_ff @(posedge clk) begin
-    if (state == SCAN) begin
-      entry <= fetch_entry;
-    end
+  logic        entry_load;
+  logic        entry_clk;
+
+  assign entry_load = (state == SCAN);
+
+  rru_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_load),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry <= fetch_entry;
   end
 
   // build the request record, with the reserved bits tied low rather than held in flops
   logic [50:0] request;
+  logic        request_load;
+  logic        request_clk;
 
   assign req_data = {13'd0, request};
 
-  always_ff @(posedge clk) begin
-    if (!req_valid) begin
-      request <= '0;
-      case (state)
-        FLUSH_WINDOW: begin
-          request[1:0] <= REQ_FLUSH_WIN;
-        end
+  // Load the record only on the cycle that raises req_valid. It holds stale data while req_valid
+  // is low, where the requester ignores it.
+  assign request_load = ~req_valid & ((state == FLUSH_WINDOW) | (state == FLUSH_PIXELS) | (state == PIXELS) | load_window);
 
-        FLUSH_PIXELS: begin
-          request[1:0] <= REQ_FLUSH_PIX;
-        end
+  rru_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
 
-        WINDOW: begin
-          request[1:0] <= REQ_WINDOW;
-          request[9:2] <= entry.mb_x;
-          request[17:10] <= entry.mb_y;
-          request[33:18] <= origin_x;
-          request[49:34] <= origin_y;
-          request[50] <= entry.frame_context;
-        end
+  always_ff @(posedge request_clk) begin
+    request <= '0;
+    case (state)
+      FLUSH_WINDOW: begin
+        request[1:0] <= REQ_FLUSH_WIN;
+      end
 
-        PIXELS: begin
-          request[1:0] <= REQ_PIXELS;
-          request[9:2] <= entry.mb_x;
-          request[17:10] <= entry.mb_y;
-          request[50] <= entry.frame_context;
-        end
+      FLUSH_PIXELS: begin
+        request[1:0] <= REQ_FLUSH_PIX;
+      end
 
-        default: begin
-          request[1:0] <= REQ_WINDOW;
-        end
-      endcase
-    end
+      WINDOW: begin
+        request[1:0] <= REQ_WINDOW;
+        request[9:2] <= entry.mb_x;
+        request[17:10] <= entry.mb_y;
+        request[33:18] <= origin_x;
+        request[49:34] <= origin_y;
+        request[50] <= entry.frame_context;
+      end
+
+      PIXELS: begin
+        request[1:0] <= REQ_PIXELS;
+        request[9:2] <= entry.mb_x;
+        request[17:10] <= entry.mb_y;
+        request[50] <= entry.frame_context;
+      end
+
+      default: begin
+        request[1:0] <= REQ_WINDOW;
+      end
+    endcase
   end
 
 endmodule

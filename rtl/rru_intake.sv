@@ -50,7 +50,10 @@ module rru_intake
   } intake_state_e;
 
   // input slice
+  // Each slot is written on its own gated clock, which lint would report as several drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [RECORD_BITS-1:0] slot_data [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]             slot_valid;
   logic                   push;
   logic                   pop;
@@ -104,7 +107,10 @@ module rru_intake
   logic [1:0][15:0][3:0]  held;
   logic [1:0][15:0][7:0]  point_next;
   logic [1:0][15:0][1:0]  offset_next;
+  // Each tile's count is written on its own gated clock, which lint would report as several drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [15:0][8:0]       received_rows;
+  /* verilator lint_on MULTIDRIVEN */
   logic [15:0]            row_started;
   logic [15:0]            released;
   logic [15:0]            released_next;
@@ -139,8 +145,12 @@ module rru_intake
   logic [7:0]             record_column;
 
   // ring writes
+  // Each lane and half word is written on its own gated clock, which lint would report as several
+  // drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0]           vec_word;
   logic [31:0]            mode_word;
+  /* verilator lint_on MULTIDRIVEN */
   logic                   vec_write;
   logic [7:0]             vec_write_address;
   logic                   mode_write;
@@ -181,15 +191,38 @@ module rru_intake
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock each slot on its own gate. The si_valid input arrives late, so it joins each enable
+  // last, after the terms from registered state.
+  logic [1:0] slot_load;
+  logic [1:0] slot_clk;
+
+  assign slot_load[0] = pop || (si_valid && si_ready && (pop ? !slot_valid[1] : !slot_valid[0]));
+  assign slot_load[1] = si_valid && si_ready && (pop ? slot_valid[1] : slot_valid[0]);
+
+  rru_clock_gate u_slot0_gate (
+    .clk         (clk),
+    .enable      (slot_load[0]),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk[0])
+  );
+
+  rru_clock_gate u_slot1_gate (
+    .clk         (clk),
+    .enable      (slot_load[1]),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk[1])
+  );
+
+  always_ff @(posedge slot_clk[0]) begin
     if (push && (pop ? !slot_valid[1] : !slot_valid[0])) begin
       slot_data[0] <= si_data[RECORD_BITS-1:0];
-    end else if (pop) begin
+    end else begin
       slot_data[0] <= slot_data[1];
     end
-    if (push && (pop ? slot_valid[1] : slot_valid[0])) begin
-      slot_data[1] <= si_data[RECORD_BITS-1:0];
-    end
+  end
+
+  always_ff @(posedge slot_clk[1]) begin
+    slot_data[1] <= si_data[RECORD_BITS-1:0];
   end
 
   // split the head record
@@ -330,24 +363,48 @@ module rru_intake
       bind_context <= next_context;
       bind_qp      <= (head_qp > 6'd51) ? 6'd51 : head_qp;
     end
-    if (state == STATE_RUN && slot_valid[0] && head_type == 2'd0 && head_x == 8'd0) begin
-      current_tile <= head_tile;
-      current_row  <= head_y;
-    end
     if (allocate) begin
       current_ring <= chosen_ring;
     end
   end
 
+  // take the row start
+  logic row_start_load;
+  logic row_start_clk;
+
+  assign row_start_load = state == STATE_RUN && slot_valid[0] && head_type == 2'd0 && head_x == 8'd0;
+
+  rru_clock_gate u_row_start_gate (
+    .clk         (clk),
+    .enable      (row_start_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_start_clk)
+  );
+
+  always_ff @(posedge row_start_clk) begin
+    current_tile <= head_tile;
+    current_row  <= head_y;
+  end
+
   // fetch the tile entry, then its last needed row and its overlaps
-  always_ff @(posedge clk) begin
-    if (state == STATE_FETCH) begin
-      current_enable   <= fetched_tile.enable;
-      current_base     <= fetched_tile.ring_word_base;
-      current_width_m1 <= fetched_tile.src_w_m1;
-      current_span     <= fetched_tile.y1 - fetched_tile.y0;
-      current_inverse  <= fetched_tile.inverse;
-    end
+  logic fetch_load;
+  logic fetch_clk;
+
+  assign fetch_load = state == STATE_FETCH;
+
+  rru_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_load),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    current_enable   <= fetched_tile.enable;
+    current_base     <= fetched_tile.ring_word_base;
+    current_width_m1 <= fetched_tile.src_w_m1;
+    current_span     <= fetched_tile.y1 - fetched_tile.y0;
+    current_inverse  <= fetched_tile.inverse;
   end
 
   always_comb begin
@@ -365,12 +422,23 @@ module rru_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_CALC) begin
-      last_needed <= 10'((20'(current_span) * 20'(current_inverse)) >> 10) + 10'd1;
-      overlap[0]  <= ctx0.bank ? bank_overlap[1] : bank_overlap[0];
-      overlap[1]  <= ctx1.bank ? bank_overlap[1] : bank_overlap[0];
-    end
+  // work out the row's limit and overlaps
+  logic calc_load;
+  logic calc_clk;
+
+  assign calc_load = state == STATE_CALC;
+
+  rru_clock_gate u_calc_gate (
+    .clk         (clk),
+    .enable      (calc_load),
+    .test_enable (scan_en),
+    .gated_clk   (calc_clk)
+  );
+
+  always_ff @(posedge calc_clk) begin
+    last_needed <= 10'((20'(current_span) * 20'(current_inverse)) >> 10) + 10'd1;
+    overlap[0]  <= ctx0.bank ? bank_overlap[1] : bank_overlap[0];
+    overlap[1]  <= ctx1.bank ? bank_overlap[1] : bank_overlap[0];
   end
 
   // follow the row's own tile state, releases included
@@ -472,23 +540,42 @@ module rru_intake
   // count reads as full.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      received_rows  <= '0;
       row_started    <= '0;
       released       <= '0;
       frame_complete <= '0;
     end else begin
       row_started <= started_next;
       released    <= released_next;
-      if (bind_valid) begin
-        received_rows <= '0;
-      end else if (row_done) begin
-        received_rows[row_done_tile] <= row_done_count;
-      end
       if (state == STATE_RUN && pop && head_type == 2'd1 && committed_valid) begin
         frame_complete[next_context] <= 1'b0;
         if (frame_context != next_context) begin
           frame_complete[frame_context] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // count the rows of each tile on its own gated clock
+  logic [15:0] received_load;
+  logic [15:0] received_clk;
+
+  for (genvar t = 0; t < 16; t++) begin : g_received
+    assign received_load[t] = !rst_n || bind_valid || (row_done && row_done_tile == 4'(t));
+
+    rru_clock_gate u_received_gate (
+      .clk         (clk),
+      .enable      (received_load[t]),
+      .test_enable (scan_en),
+      .gated_clk   (received_clk[t])
+    );
+
+    always_ff @(posedge received_clk[t]) begin
+      if (!rst_n) begin
+        received_rows[t] <= '0;
+      end else if (bind_valid) begin
+        received_rows[t] <= '0;
+      end else begin
+        received_rows[t] <= row_done_count;
       end
     end
   end
@@ -505,22 +592,45 @@ module rru_intake
   assign record_column  = {current_base, 2'b00} + head_x;
   assign record_row_end = head_x == current_width_m1;
 
-  // Select the lane with a case, since one front end read an indexed part-select on the left
-  // as a write of the whole word.
-  always_ff @(posedge clk) begin
-    if (take_record && record_keep) begin
-      case (head_x[1:0])
-        2'd0:    vec_word[31:0]   <= head_vector;
-        2'd1:    vec_word[63:32]  <= head_vector;
-        2'd2:    vec_word[95:64]  <= head_vector;
-        default: vec_word[127:96] <= head_vector;
-      endcase
-      if (head_x[0]) begin
-        mode_word[31:16] <= head_mode;
-      end else begin
-        mode_word[15:0] <= head_mode;
-      end
+  // Write each lane of the words on its own gated clock. The ranges are constant, since one front
+  // end read an indexed part-select on the left as a write of the whole word.
+  logic [3:0] vec_lane_load;
+  logic [3:0] vec_lane_clk;
+  logic [1:0] mode_half_load;
+  logic [1:0] mode_half_clk;
+
+  for (genvar l = 0; l < 4; l++) begin : g_vec_lane
+    assign vec_lane_load[l] = take_record && record_keep && (head_x[1:0] == 2'(l));
+
+    rru_clock_gate u_vec_lane_gate (
+      .clk         (clk),
+      .enable      (vec_lane_load[l]),
+      .test_enable (scan_en),
+      .gated_clk   (vec_lane_clk[l])
+    );
+
+    always_ff @(posedge vec_lane_clk[l]) begin
+      vec_word[32 * l + 31 : 32 * l] <= head_vector;
     end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_mode_half
+    assign mode_half_load[h] = take_record && record_keep && (head_x[0] == 1'(h));
+
+    rru_clock_gate u_mode_half_gate (
+      .clk         (clk),
+      .enable      (mode_half_load[h]),
+      .test_enable (scan_en),
+      .gated_clk   (mode_half_clk[h])
+    );
+
+    always_ff @(posedge mode_half_clk[h]) begin
+      mode_word[16 * h + 15 : 16 * h] <= head_mode;
+    end
+  end
+
+  // address the words and the row end
+  always_ff @(posedge clk) begin
     vec_write_address  <= {record_ring, record_column[7:2]};
     mode_write_select  <= record_ring[1];
     mode_write_address <= {record_ring[0], record_column[7:1]};

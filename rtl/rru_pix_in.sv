@@ -61,21 +61,45 @@ module rru_pix_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (spare_valid ? consume : (~head_valid | consume)) begin
-      head <= spare_valid ? spare : incoming;
-    end
+  // Load the head and the spare only when they take a beat. They hold stale data while their valid
+  // flag is low, and every reader qualifies them with that flag.
+  logic        head_load;
+  logic        head_clk;
+  logic        spare_load;
+  logic        spare_clk;
+
+  assign head_load = spare_valid ? consume : (take & (~head_valid | consume));
+  assign spare_load = ~spare_valid & take & head_valid & ~consume;
+
+  rru_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= spare_valid ? spare : incoming;
   end
 
-  always_ff @(posedge clk) begin
-    if (!spare_valid) begin
-      spare <= incoming;
-    end
+  rru_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= incoming;
   end
 
   // Two expected addresses are enough, because pixel request k + 2 waits for the release of window
   // k, and the search takes that window only after pixel answer k has filled its slot.
+  // The two slots of expected load on their own gated clocks. Lint reads that as two drivers of
+  // one signal, so the warning is waived for this declaration.
+  // verilator lint_off MULTIDRIVEN
   logic [1:0][15:0] expected;
+  // verilator lint_on MULTIDRIVEN
   logic [1:0]       expected_valid;
   logic             request_slot;
   logic             answer_slot;
@@ -88,9 +112,22 @@ module rru_pix_in
   assign last_row = (fill_row == 4'd15);
   assign answer_slot = fill_slot[0];
 
-  always_ff @(posedge clk) begin
-    if (req_valid) begin
-      expected[request_slot] <= req_mb_addr;
+  // store each expected address on its own gated clock
+  for (genvar s = 0; s < 2; s++) begin : g_expected
+    logic expected_load;
+    logic expected_clk;
+
+    assign expected_load = req_valid & (request_slot == 1'(s));
+
+    rru_clock_gate u_expected_gate (
+      .clk         (clk),
+      .enable      (expected_load),
+      .test_enable (scan_en),
+      .gated_clk   (expected_clk)
+    );
+
+    always_ff @(posedge expected_clk) begin
+      expected[s] <= req_mb_addr;
     end
   end
 
@@ -130,11 +167,20 @@ module rru_pix_in
   end
 
   logic [127:0] pair;
+  logic         pair_load;
+  logic         pair_clk;
 
-  always_ff @(posedge clk) begin
-    if (consume & ~fill_row[0]) begin
-      pair <= head.data;
-    end
+  assign pair_load = consume & ~fill_row[0];
+
+  rru_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_load),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair <= head.data;
   end
 
   // check address and last flag of each beat

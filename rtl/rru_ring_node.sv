@@ -128,12 +128,22 @@ module rru_ring_node
   end
 
   // hold the access while the request is high
-  always_ff @(posedge ring_clk) begin
-    if (start) begin
-      request_write <= (frame_op == OP_WRITE);
-      request_addr <= frame_addr;
-      request_wdata <= frame_data;
-    end
+  logic request_load;
+  logic request_clk;
+
+  assign request_load = start;
+
+  rru_clock_gate u_request_gate (
+    .clk         (ring_clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write <= (frame_op == OP_WRITE);
+    request_addr <= frame_addr;
+    request_wdata <= frame_data;
   end
 
   // delay line, where the second stage marks the target and steps the hop count
@@ -266,12 +276,22 @@ module rru_ring_node
   end
 
   // copy the held access into the core domain
-  always_ff @(posedge core_clk) begin
-    if ((core_state == CORE_IDLE) && armed && request_seen) begin
-      acc_write <= request_write;
-      acc_addr <= request_addr;
-      acc_wdata <= request_wdata;
-    end
+  logic access_load;
+  logic access_clk;
+
+  assign access_load = (core_state == CORE_IDLE) && armed && request_seen;
+
+  rru_clock_gate u_access_gate (
+    .clk         (core_clk),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    acc_write <= request_write;
+    acc_addr <= request_addr;
+    acc_wdata <= request_wdata;
   end
 
   // select the frame counts for 0x003 in the cycle that takes the answer
@@ -284,11 +304,23 @@ module rru_ring_node
   end
 
   // hold the answer while acknowledge is high
-  always_ff @(posedge core_clk) begin
+  logic answer_load;
+  logic answer_clk;
+
+  assign answer_load = count_select || ((core_state == CORE_ANSWER) && acc_done);
+
+  rru_clock_gate u_answer_gate (
+    .clk         (core_clk),
+    .enable      (answer_load),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (count_select) begin
       answer_status <= ST_OK;
       answer_rdata <= count_word;
-    end else if ((core_state == CORE_ANSWER) && acc_done) begin
+    end else begin
       answer_status <= acc_status;
       answer_rdata <= (acc_status == ST_OK) ? acc_rdata : 32'd0;
     end

@@ -43,9 +43,12 @@ module rru_tables
   logic        committed_bank;
   logic        stream_error;
   logic [1:0]  in_flight;
+  // Each context is written on its own gated clock, which lint would report as several drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0]  context_bank;
   logic [11:0] context_lambda [2];
   logic [5:0]  context_qp     [2];
+  /* verilator lint_on MULTIDRIVEN */
 
   // address decode
   logic        is_status;
@@ -332,13 +335,24 @@ module rru_tables
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (bind_valid && bind_context == 1'(c)) begin
-        context_bank[c]   <= committed_bank;
-        context_lambda[c] <= lambda_word[bind_qp];
-        context_qp[c]     <= bind_qp;
-      end
+  // take the bank, lambda and QP of a context as it is bound
+  logic [1:0] context_load;
+  logic [1:0] context_clk;
+
+  for (genvar c = 0; c < 2; c++) begin : gen_context
+    assign context_load[c] = bind_valid && bind_context == 1'(c);
+
+    rru_clock_gate u_context_gate (
+      .clk         (clk),
+      .enable      (context_load[c]),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk[c])
+    );
+
+    always_ff @(posedge context_clk[c]) begin
+      context_bank[c]   <= committed_bank;
+      context_lambda[c] <= lambda_word[bind_qp];
+      context_qp[c]     <= bind_qp;
     end
   end
 

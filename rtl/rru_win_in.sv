@@ -61,20 +61,44 @@ module rru_win_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (spare_valid ? write : (~head_valid | write)) begin
-      head <= spare_valid ? spare : incoming;
-    end
+  // Load the head and the spare only when they take a beat. They hold stale data while their valid
+  // flag is low, and every reader qualifies them with that flag.
+  logic        head_load;
+  logic        head_clk;
+  logic        spare_load;
+  logic        spare_clk;
+
+  assign head_load = spare_valid ? write : (take & (~head_valid | write));
+  assign spare_load = ~spare_valid & take & head_valid & ~write;
+
+  rru_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= spare_valid ? spare : incoming;
   end
 
-  always_ff @(posedge clk) begin
-    if (!spare_valid) begin
-      spare <= incoming;
-    end
+  rru_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= incoming;
   end
 
   // expected answer addresses, in request order
+  // The two slots of expected load on their own gated clocks. Lint reads that as two drivers of
+  // one signal, so the warning is waived for this declaration.
+  // verilator lint_off MULTIDRIVEN
   logic [1:0][15:0] expected;
+  // verilator lint_on MULTIDRIVEN
   logic [1:0]       expected_valid;
   logic             request_slot;
   logic             fill_slot;
@@ -84,9 +108,22 @@ module rru_win_in
 
   assign last_row = (fill_row == 5'd31);
 
-  always_ff @(posedge clk) begin
-    if (req_valid) begin
-      expected[request_slot] <= req_mb_addr;
+  // store each expected address on its own gated clock
+  for (genvar s = 0; s < 2; s++) begin : g_expected
+    logic expected_load;
+    logic expected_clk;
+
+    assign expected_load = req_valid & (request_slot == 1'(s));
+
+    rru_clock_gate u_expected_gate (
+      .clk         (clk),
+      .enable      (expected_load),
+      .test_enable (scan_en),
+      .gated_clk   (expected_clk)
+    );
+
+    always_ff @(posedge expected_clk) begin
+      expected[s] <= req_mb_addr;
     end
   end
 
