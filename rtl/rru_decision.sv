@@ -63,14 +63,20 @@ module rru_decision
   mb_entry_t   entry;
   logic [2:0]  refined_count;
   logic        take;
+  logic        entry_clk;
 
   // macroblock in hand
   assign take = head_valid & ((state == IDLE) | ((state == RECORD) & ~dec_valid));
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      entry <= head_entry;
-    end
+  rru_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry <= head_entry;
   end
 
   // frame context of the entry
@@ -110,11 +116,22 @@ module rru_decision
   assign window_centre = at_left ? column_zero : above_right;
   assign window_right = at_left ? column_one : prefetched;
 
-  always_ff @(posedge clk) begin
-    if (state == PREPARE) begin
-      above <= window_centre;
-      above_right <= window_right;
-    end
+  // clock the registers loaded in PREPARE
+  logic        prepare_load;
+  logic        prepare_clk;
+
+  assign prepare_load = state == PREPARE;
+
+  rru_clock_gate u_prepare_gate (
+    .clk         (clk),
+    .enable      (prepare_load),
+    .test_enable (scan_en),
+    .gated_clk   (prepare_clk)
+  );
+
+  always_ff @(posedge prepare_clk) begin
+    above <= window_centre;
+    above_right <= window_right;
   end
 
   // neighbours A, B and C (or D), zero unless usable
@@ -139,23 +156,19 @@ module rru_decision
   assign d_available = ~at_top & ~at_left;
   assign c_source = c_available ? window_right : window_left;
 
-  always_ff @(posedge clk) begin
-    if (state == PREPARE) begin
-      a_ref <= a_available & ~previous.intra;
-      b_ref <= b_available & ~window_centre.intra;
-      c_ref <= (c_available | d_available) & ~c_source.intra;
-    end
+  always_ff @(posedge prepare_clk) begin
+    a_ref <= a_available & ~previous.intra;
+    b_ref <= b_available & ~window_centre.intra;
+    c_ref <= (c_available | d_available) & ~c_source.intra;
   end
 
-  always_ff @(posedge clk) begin
-    if (state == PREPARE) begin
-      a_x <= (a_available & ~previous.intra) ? previous.mv_x : 14'd0;
-      a_y <= (a_available & ~previous.intra) ? previous.mv_y : 12'd0;
-      b_x <= (b_available & ~window_centre.intra) ? window_centre.mv_x : 14'd0;
-      b_y <= (b_available & ~window_centre.intra) ? window_centre.mv_y : 12'd0;
-      c_x <= ((c_available | d_available) & ~c_source.intra) ? c_source.mv_x : 14'd0;
-      c_y <= ((c_available | d_available) & ~c_source.intra) ? c_source.mv_y : 12'd0;
-    end
+  always_ff @(posedge prepare_clk) begin
+    a_x <= (a_available & ~previous.intra) ? previous.mv_x : 14'd0;
+    a_y <= (a_available & ~previous.intra) ? previous.mv_y : 12'd0;
+    b_x <= (b_available & ~window_centre.intra) ? window_centre.mv_x : 14'd0;
+    b_y <= (b_available & ~window_centre.intra) ? window_centre.mv_y : 12'd0;
+    c_x <= ((c_available | d_available) & ~c_source.intra) ? c_source.mv_x : 14'd0;
+    c_y <= ((c_available | d_available) & ~c_source.intra) ? c_source.mv_y : 12'd0;
   end
 
   // take the median of three, per component
@@ -205,11 +218,22 @@ module rru_decision
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == MEDIAN) begin
-      srch_mvp_x <= predictor_x;
-      srch_mvp_y <= predictor_y;
-    end
+  // load the predictor in MEDIAN
+  logic        median_load;
+  logic        median_clk;
+
+  assign median_load = state == MEDIAN;
+
+  rru_clock_gate u_median_gate (
+    .clk         (clk),
+    .enable      (median_load),
+    .test_enable (scan_en),
+    .gated_clk   (median_clk)
+  );
+
+  always_ff @(posedge median_clk) begin
+    srch_mvp_x <= predictor_x;
+    srch_mvp_y <= predictor_y;
   end
 
   // round the scaled vector to the search centre
@@ -227,13 +251,11 @@ module rru_decision
 
   logic [5:0]  qp;
 
-  always_ff @(posedge clk) begin
-    if (state == PREPARE) begin
-      srch_centre_x <= (~round_x[12] & round_x[11]) ? 12'h7ff : round_x[11:0];
-      srch_centre_y <= (~round_y[10] & round_y[9]) ? 10'h1ff : round_y[9:0];
-      srch_lambda <= frame.lambda;
-      qp <= frame.qp;
-    end
+  always_ff @(posedge prepare_clk) begin
+    srch_centre_x <= (~round_x[12] & round_x[11]) ? 12'h7ff : round_x[11:0];
+    srch_centre_y <= (~round_y[10] & round_y[9]) ? 10'h1ff : round_y[9:0];
+    srch_lambda <= frame.lambda;
+    qp <= frame.qp;
   end
 
   // use slots k mod 2 and k mod 8 for the k-th refined macroblock
@@ -295,9 +317,17 @@ module rru_decision
 
   // select the final vector and row entry
   logic        record;
+  logic        record_clk;
   neighbour_t  decided;
 
   assign record = (state == RECORD) & ~dec_valid;
+
+  rru_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
 
   always_comb begin
     if (entry.refined) begin
@@ -311,22 +341,39 @@ module rru_decision
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record) begin
-      previous <= decided;
-    end
+  always_ff @(posedge record_clk) begin
+    previous <= decided;
   end
 
-  always_ff @(posedge clk) begin
-    if (record & (entry.mb_x == 8'd0)) begin
-      column_zero <= decided;
-    end
+  // keep the first two entries of the row
+  logic        column_zero_load;
+  logic        column_zero_clk;
+  logic        column_one_load;
+  logic        column_one_clk;
+
+  assign column_zero_load = record & (entry.mb_x == 8'd0);
+  assign column_one_load = record & (entry.mb_x == 8'd1);
+
+  rru_clock_gate u_column_zero_gate (
+    .clk         (clk),
+    .enable      (column_zero_load),
+    .test_enable (scan_en),
+    .gated_clk   (column_zero_clk)
+  );
+
+  rru_clock_gate u_column_one_gate (
+    .clk         (clk),
+    .enable      (column_one_load),
+    .test_enable (scan_en),
+    .gated_clk   (column_one_clk)
+  );
+
+  always_ff @(posedge column_zero_clk) begin
+    column_zero <= decided;
   end
 
-  always_ff @(posedge clk) begin
-    if (record & (entry.mb_x == 8'd1)) begin
-      column_one <= decided;
-    end
+  always_ff @(posedge column_one_clk) begin
+    column_one <= decided;
   end
 
   // output rows, the current row into one memory and the row above from the other
@@ -388,10 +435,17 @@ module rru_decision
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prefetch_pending) begin
-      prefetched <= prefetch_row_b ? row_b_rdata[26:0] : row_a_rdata[26:0];
-    end
+  logic prefetched_clk;
+
+  rru_clock_gate u_prefetched_gate (
+    .clk         (clk),
+    .enable      (prefetch_pending),
+    .test_enable (scan_en),
+    .gated_clk   (prefetched_clk)
+  );
+
+  always_ff @(posedge prefetched_clk) begin
+    prefetched <= prefetch_row_b ? row_b_rdata[26:0] : row_a_rdata[26:0];
   end
 
   // load the decision record, with the reserved top bit tied low
@@ -399,28 +453,26 @@ module rru_decision
 
   assign dec_data = {1'b0, decision};
 
-  always_ff @(posedge clk) begin
-    if (record) begin
-      decision[7:0] <= entry.mb_x;
-      decision[15:8] <= entry.mb_y;
-      decision[29:16] <= decided.mv_x;
-      decision[41:30] <= decided.mv_y;
-      decision[43:42] <= (entry.refined | entry.background) ? 2'd0 : entry.part;
-      decision[44] <= entry.refined;
-      decision[45] <= entry.seam;
-      decision[46] <= entry.disagree;
-      decision[47] <= entry.background;
-      decision[48] <= decided.intra;
-      decision[49] <= entry.frame_end;
-      decision[50] <= entry.frame_context;
-      decision[54:51] <= entry.background ? 4'd0 : entry.tile;
-      decision[60:55] <= entry.refined ? srch_best_num : 6'd0;
-      decision[78:61] <= entry.refined ? srch_best_cost : 18'd0;
-      decision[94:79] <= entry.background ? 16'd0 : entry.mode;
-      decision[100:95] <= qp;
-      decision[114:101] <= srch_mvp_x;
-      decision[126:115] <= srch_mvp_y;
-    end
+  always_ff @(posedge record_clk) begin
+    decision[7:0] <= entry.mb_x;
+    decision[15:8] <= entry.mb_y;
+    decision[29:16] <= decided.mv_x;
+    decision[41:30] <= decided.mv_y;
+    decision[43:42] <= (entry.refined | entry.background) ? 2'd0 : entry.part;
+    decision[44] <= entry.refined;
+    decision[45] <= entry.seam;
+    decision[46] <= entry.disagree;
+    decision[47] <= entry.background;
+    decision[48] <= decided.intra;
+    decision[49] <= entry.frame_end;
+    decision[50] <= entry.frame_context;
+    decision[54:51] <= entry.background ? 4'd0 : entry.tile;
+    decision[60:55] <= entry.refined ? srch_best_num : 6'd0;
+    decision[78:61] <= entry.refined ? srch_best_cost : 18'd0;
+    decision[94:79] <= entry.background ? 16'd0 : entry.mode;
+    decision[100:95] <= qp;
+    decision[114:101] <= srch_mvp_x;
+    decision[126:115] <= srch_mvp_y;
   end
 
   // decision handshake and frame end

@@ -20,7 +20,11 @@ module rru_mb_queue
   localparam int DEPTH = 32;
   localparam int ALMOST_FULL_USED = DEPTH - 8;
 
+  // Each entry is written in its own block on its own gated clock. The linter takes this
+  // for a multiple driver, so that check is off for the array alone.
+  /* verilator lint_off MULTIDRIVEN */
   mb_entry_t  entries [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [5:0] write_pointer;
   logic [5:0] fetch_pointer;
   logic [5:0] head_pointer;
@@ -28,10 +32,22 @@ module rru_mb_queue
   logic [5:0] head_next;
   logic [5:0] used_next;
 
-  // store pushed entries
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      entries[write_pointer[4:0]] <= push_entry;
+  // store each entry on its own gated clock
+  logic [DEPTH-1:0] entry_load;
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign entry_load[i] = push_valid & (write_pointer[4:0] == 5'(i));
+
+    rru_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entries[i] <= push_entry;
     end
   end
 

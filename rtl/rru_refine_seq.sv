@@ -115,17 +115,23 @@ module rru_refine_seq
   logic               win_slot_q;
   logic [2:0]         cur_slot_q;
   logic               go_int;
+  logic               request_clk;
 
   assign go_int = start & idle;
 
-  always_ff @(posedge clk) begin
-    if (go_int) begin
-      mvp_x_q <= mvp_x;
-      mvp_y_q <= mvp_y;
-      lambda_q <= lambda;
-      win_slot_q <= win_slot;
-      cur_slot_q <= cur_slot;
-    end
+  rru_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (go_int),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    mvp_x_q <= mvp_x;
+    mvp_y_q <= mvp_y;
+    lambda_q <= lambda;
+    win_slot_q <= win_slot;
+    cur_slot_q <= cur_slot;
   end
 
   // hold the best candidate
@@ -160,19 +166,39 @@ module rru_refine_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the half-pel count and gap
+  logic       half_load;
+  logic       half_clk;
+
+  assign half_load = go_half_lead | half_run;
+
+  rru_clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (half_load),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
     if (go_half_lead) begin
       half_count <= '0;
-      half_row <= '0;
       half_gap <= '0;
-    end else if (half_run) begin
+    end else begin
       half_count <= half_count + 6'd1;
       if (half_read) begin
-        half_row <= half_row + 5'd1;
         half_gap <= (half_row >= 5'd5) ? 2'd2 : 2'd0;
       end else begin
         half_gap <= half_gap - 2'd1;
       end
+    end
+  end
+
+  // advance the half-pel row
+  always_ff @(posedge clk) begin
+    if (go_half_lead) begin
+      half_row <= '0;
+    end else if (half_read) begin
+      half_row <= half_row + 5'd1;
     end
   end
 
@@ -487,18 +513,20 @@ module rru_refine_seq
   logic [5:0]               length_y_q;
   logic [1:0][14:0]         part_x_q;
   logic [1:0][14:0]         part_y_q;
+  // Each entry of these tables is written in its own block on its own gated clock. The
+  // linter takes this for a multiple driver, so that check is off for the tables alone.
+  /* verilator lint_off MULTIDRIVEN */
   logic [4:0][13:0]         column_mv_q;
   logic [4:0][11:0]         row_mv_q;
   logic [4:0]               column_ok_q;
   logic [4:0]               row_ok_q;
   logic [4:0][17:0]         column_rates_q;
   logic [4:0][17:0]         row_rates_q;
+  /* verilator lint_on MULTIDRIVEN */
 
-  always_ff @(posedge clk) begin
-    if (go_int) begin
-      centre_x_q <= centre_x;
-      centre_y_q <= centre_y;
-    end
+  always_ff @(posedge request_clk) begin
+    centre_x_q <= centre_x;
+    centre_y_q <= centre_y;
   end
 
   always_ff @(posedge clk) begin
@@ -518,43 +546,108 @@ module rru_refine_seq
   end
 
   // step through the vectors
-  always_ff @(posedge clk) begin
+  logic vector_load;
+  logic vector_clk;
+
+  assign vector_load = prep_load | (half_run & (half_count == 6'd0)) | prep_run;
+
+  rru_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (vector_load),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
     if (prep_load) begin
-      prep_half <= 1'b0;
       prep_index <= '0;
       prep_x <= 15'(centre_x_q) * 15'sd4 - 15'sd8;
       prep_y <= 13'(centre_y_q) * 13'sd4 - 13'sd8;
     end else if (half_run & (half_count == 6'd0)) begin
-      prep_half <= 1'b1;
       prep_index <= '0;
       prep_x <= 15'(best_mv_x_q) - 15'sd2;
       prep_y <= 13'(best_mv_y_q) - 13'sd2;
-    end else if (prep_run) begin
+    end else begin
       prep_index <= prep_index + 3'd1;
       prep_x <= prep_x + (prep_half ? 15'sd2 : 15'sd4);
       prep_y <= prep_y + (prep_half ? 13'sd2 : 13'sd4);
     end
   end
 
+  // mark the half-pel pass
+  always_ff @(posedge clk) begin
+    if (prep_load) begin
+      prep_half <= 1'b0;
+    end else if (half_run & (half_count == 6'd0)) begin
+      prep_half <= 1'b1;
+    end
+  end
+
+  // store each vector and its range checks
+  logic [4:0] vector_store;
+  logic [4:0] vector_store_clk;
+
+  for (genvar i = 0; i < 5; i++) begin : g_vector
+    assign vector_store[i] = prep_run & (prep_index == 3'(i));
+
+    rru_clock_gate u_vector_store_gate (
+      .clk         (clk),
+      .enable      (vector_store[i]),
+      .test_enable (scan_en),
+      .gated_clk   (vector_store_clk[i])
+    );
+
+    always_ff @(posedge vector_store_clk[i]) begin
+      column_mv_q[i] <= prep_x[13:0];
+      row_mv_q[i] <= prep_y[11:0];
+      column_ok_q[i] <= prep_x[14] == prep_x[13];
+      row_ok_q[i] <= prep_y[12] == prep_y[11];
+    end
+  end
+
+  // subtract the predictor
+  logic difference_clk;
+
+  rru_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (prep_run),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    mvd_x_q <= 16'(prep_x) - 16'(mvp_x_q);
+    mvd_y_q <= 16'(prep_y) - 16'(mvp_y_q);
+  end
+
+  // price the difference lengths
   always_ff @(posedge clk) begin
     rate_index_q <= {rate_index_q[2:1], prep_index};
-    if (prep_run) begin
-      column_mv_q[prep_index] <= prep_x[13:0];
-      row_mv_q[prep_index] <= prep_y[11:0];
-      column_ok_q[prep_index] <= prep_x[14] == prep_x[13];
-      row_ok_q[prep_index] <= prep_y[12] == prep_y[11];
-      mvd_x_q <= 16'(prep_x) - 16'(mvp_x_q);
-      mvd_y_q <= 16'(prep_y) - 16'(mvp_y_q);
-    end
     length_x_q <= {bit_length(mvd_x_q), 1'b1};
     length_y_q <= {bit_length(mvd_y_q), 1'b1};
     part_x_q[0] <= 15'(lambda_q) * 15'(length_x_q[2:0]);
     part_x_q[1] <= 15'(lambda_q) * 15'(length_x_q[5:3]);
     part_y_q[0] <= 15'(lambda_q) * 15'(length_y_q[2:0]);
     part_y_q[1] <= 15'(lambda_q) * 15'(length_y_q[5:3]);
-    if (rate_run_q[3]) begin
-      column_rates_q[rate_index_q[3]] <= 18'(part_x_q[0]) + (18'(part_x_q[1]) << 3);
-      row_rates_q[rate_index_q[3]] <= 18'(part_y_q[0]) + (18'(part_y_q[1]) << 3);
+  end
+
+  // store each column and row rate
+  logic [4:0] rate_store;
+  logic [4:0] rate_store_clk;
+
+  for (genvar i = 0; i < 5; i++) begin : g_rate
+    assign rate_store[i] = rate_run_q[3] & (rate_index_q[3] == 3'(i));
+
+    rru_clock_gate u_rate_store_gate (
+      .clk         (clk),
+      .enable      (rate_store[i]),
+      .test_enable (scan_en),
+      .gated_clk   (rate_store_clk[i])
+    );
+
+    always_ff @(posedge rate_store_clk[i]) begin
+      column_rates_q[i] <= 18'(part_x_q[0]) + (18'(part_x_q[1]) << 3);
+      row_rates_q[i] <= 18'(part_y_q[0]) + (18'(part_y_q[1]) << 3);
     end
   end
 
