@@ -16,9 +16,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build both trees. The clock wires are estimated on M5 (set_estimates).
+# Build both trees. The clock wires are estimated on M5 (set_estimates). Levels are balanced
+# across the clock gates, since a gated group otherwise sits three buffers below the ungated
+# leaves and its flops are clocked about 30 ps late, which cost the port registers hold buffers.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  -max_skew $::env(CTS_MAX_SKEW) -balance_levels
 set_propagated_clock [all_clocks]
 
 # Whether a clock net reaches the port through tree buffers alone, that
@@ -91,8 +93,19 @@ dict for {pin net_name} $sram_pins {
     fail "no leaf of the $net_name tree for [[$pin getInst] getName]"
   }
 
-  # Place the buffer outside the macro's halo, beside its clock pin
+  # Place the buffer outside the macro's halo, beside its clock pin. It is
+  # fed SRAM_CLOCK_LEVELS further levels up, since the SRAMs' inputs need
+  # 50 ps of hold and a clock at the registers' own arrival cost two buffers
+  # an input.
   set parent [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set parent [[[$iterm getInst] findITerm A] getNet]
+        break
+      }
+    }
+  }
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
   set net [odb::dbNet_create $block sram_clock_$count]
   $net setSigType CLOCK
@@ -114,6 +127,55 @@ dict for {pin net_name} $sram_pins {
 }
 global_connect
 detailed_placement
+
+# Clock the gates of the input-port registers two tree levels higher. Data
+# from the pins counts from the mean clock arrival with no minimum delay, and
+# a gated port register below a leaf buffer is clocked 25 to 30 ps after the
+# mean, which cost it two or three hold buffers a bit. Two levels up puts it
+# near the mean, inside the port-register limit of 30 ps. The heads also
+# feed the SRAMs' write data, which the SRAMs' earlier clock (below) allows.
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        return $driver
+      }
+    }
+  }
+  return NULL
+}
+
+foreach name {
+  u_win_in.u_head_gate.u_icg u_win_in.u_spare_gate.u_icg u_pix_in.u_head_gate.u_icg u_pix_in.u_spare_gate.u_icg
+  u_intake.u_slot0_gate.u_icg u_intake.u_slot1_gate.u_icg
+} {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    fail "no clock gate $name"
+  }
+  set pin [$gate findITerm CLK]
+  set net [$pin getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [tree_driver $net]
+    if {$driver eq "NULL"} {
+      fail "$name is not clocked by a tree buffer"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set leaf_net [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  puts [format "cts: %s moved from %s to %s" $name [$leaf_net getName] [$net getName]]
+
+  # remove a leaf buffer that no longer drives anything
+  if {[llength [$leaf_net getITerms]] == 1} {
+    set driver [tree_driver $leaf_net]
+    puts "cts: [$driver getName] drives nothing now and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf_net
+  }
+}
 
 # Re-stitch the core chains by clock leaf, the net on the CLK pins. A scan
 # hop between two leaves sees their skew and often takes hold buffers, while

@@ -41,6 +41,9 @@ export SCAN_RING_CLOCK ?= ring_clk
 export CTS_BUFFERS ?= BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_L
 export CTS_MAX_SKEW ?= 40
+
+# tree levels above the nearest leaf's own feed at which each SRAM is clocked
+export SRAM_CLOCK_LEVELS ?= 2
 export HOLD_MARGIN ?= 10
 
 # Routing

@@ -37,6 +37,8 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
+    parser.add_argument("--by-register", type=int, default=0, metavar="N",
+                        help="also list the N registers and ports whose inputs took most buffers")
     args = parser.parse_args()
 
     print("hold_buffers: reading %s" % args.def_file)
@@ -66,6 +68,27 @@ def main():
                     found.append((load, pin))
         return found
 
+    # Follow a buffer's input back through buffers and inverters to the pin that drives it
+    input_net = {}
+    driver_of = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if pin == "A":
+                input_net.setdefault(inst, net)
+            if pin in ("Y", "QN", "Q") or inst == "PIN":
+                driver_of.setdefault(net, (inst, pin))
+
+    def source(inst):
+        net = input_net.get(inst)
+        for _ in range(64):
+            if net not in driver_of:
+                return None
+            driver, pin = driver_of[net]
+            if driver == "PIN" or not PASS_THROUGH.match(masters.get(driver, "")):
+                return driver, pin
+            net = input_net.get(driver)
+        return None
+
     hold = sorted(name for name in masters if HOLD_NAME.fullmatch(name))
     strangers = [name for name in hold if name not in repaired or not masters[name].startswith(("BUF", "HB"))]
     if strangers:
@@ -76,6 +99,9 @@ def main():
 
     classes = Counter()
     masters_used = Counter()
+    registers = Counter()
+    copies = Counter()
+    register_of = lambda cell: re.sub(r"(\\?\[\d+\\?\])*(\$_\w+)?$", "", cell)
     for name in hold:
         reached = ends(name)
         if any(masters.get(load, "").startswith("fakeram") for load, _ in reached):
@@ -84,15 +110,27 @@ def main():
             kind = "scan hop"
         else:
             kind = "functional"
+            start = source(name)
+            flop = lambda cell: masters.get(cell, "").startswith(("SDF", "DFF"))
+            if start and flop(start[0]) and reached and all(flop(load) and pin == "D" for load, pin in reached):
+                kind = "register copy"
+                copies[(register_of(start[0]), register_of(reached[0][0]))] += 1
         classes[kind] += 1
         masters_used[masters[name]] += 1
+        for load, pin in reached:
+            register = pin if load == "PIN" else re.sub(r"(\\?\[\d+\\?\])*(\$_\w+)?$", "", load)
+            registers[(kind, register)] += 1.0 / len(reached)
 
     cells = sum(1 for master in masters.values() if not master.startswith(("FILLER", "TAPCELL")))
     print("hold_buffers: %d hold buffers among %d cells (fillers and taps left out)" % (len(hold), cells))
     print("%-12s %7s %7s" % ("class", "buffers", "share"))
-    for kind in ("scan hop", "SRAM input", "functional"):
+    for kind in ("scan hop", "SRAM input", "register copy", "functional"):
         print("%-12s %7d %6.1f%%" % (kind, classes[kind], 100.0 * classes[kind] / len(hold)))
     print("masters: %s" % ", ".join("%s %d" % item for item in sorted(masters_used.items())))
+    for (start, end), count in copies.most_common():
+        print("register copy %5d  %s -> %s" % (count, start, end))
+    for (kind, register), count in registers.most_common(args.by_register):
+        print("%-12s %7.0f  %s" % (kind, count, register))
 
 
 if __name__ == "__main__":
