@@ -326,8 +326,8 @@ balanced, so no core chain holds more than one flop more than another, and their
 core flop count (1,102 or 1,103 flops in the frozen netlist). The chains are first stitched by
 placement after the first global placement, and the core chains are stitched again by clock leaf
 once the clock tree is built. No chain ends on a synchronizer's first stage.
-Clock gates are ICG cells behind ``rru_clock_gate``, with their test enable on ``scan_en``. They gate
-the lanes, the interpolator, each register-file row and each table entry.
+Clock gates are ICG cells behind ``rru_clock_gate``, with their test enable on ``scan_en``, so every
+gate is transparent in scan shift. Register clock gating below lists what they gate.
 
 Register file
 -------------
@@ -347,6 +347,74 @@ for a half-pel one. The read select's inputs for offsets 5 to 8 are therefore ne
 are written but never read. This is a known weakness of the frozen RTL, kept for this release. A
 synthesis of a copy with five offsets gave 67,192 cells and 17,922 registers against 68,986 and
 18,482 for the frozen RTL, that is 1,794 cells (about 2.6%) and 321.6 um2 of cell area less.
+
+Register clock gating
+---------------------
+
+From release 1.2, a register group of 8 flops or more that loads under one condition is clocked
+through its own ``rru_clock_gate`` in place of a hold select in front of D. The gate's enable is
+the group's load condition exactly, a synchronous reset or clear included, so the group loads on the
+same cycles as in release 1.1. The queue has one gate per entry, enabled by the push to that entry.
+An enable comes from registers of the unit, or from a port through at most two gates, because the
+gate sits above its group's clock leaf and sees the clock earlier than the flops.
+
+========================  =====================================================================
+Unit                      Gated groups
+========================  =====================================================================
+Queue                     each of the 32 entries (71 flops)
+Search control            request, half-pel count, vector preparation, each of the five column
+                          and row vectors and rates, vector differences
+Decision                  entry, preparation group, median, record and previous decision, the
+                          two neighbour columns, prefetched neighbours
+Classifier                walk, stage registers f1 to r and d, caches and their tags, gathered
+                          group members and mode, sweep
+Intake                    both input slots, row start, tile fetch, overlap calculation, each
+                          tile's received rows, each vector lane and mode half of the write words
+Window and pixel inputs   head, spare, both expected addresses, the pixel pair register
+Fetch                     entry, request record
+Ring node                 request (``ring_clk``), access and answer (``core_clk``)
+Tables                    each context's bank, lambda and QP
+Frame counts              count word
+========================  =====================================================================
+
+Five groups are deliberately changed. In release 1.1 they loaded on every cycle in which they were
+empty, although nothing reads them while their valid flag is low. They now load only when valid data
+arrives, so while their flag is low they hold older data than in release 1.1, and in every cycle in
+which their flag is set they hold exactly what release 1.1 would.
+
+======================  =========  =====================  ==============================================
+Group                   Flops      Valid flag             Load condition (1.1, then 1.2)
+======================  =========  =====================  ==============================================
+window input head       273        ``head_valid``         spare valid ? write : (not head valid or write);
+                                                          then the same, with a beat taken when the spare
+                                                          is empty
+window input spare      273        ``spare_valid``        spare empty; then spare empty, a beat taken, the
+                                                          head valid and not written
+pixel input head        145        ``head_valid``         as the window head, with consume for write
+pixel input spare       145        ``spare_valid``        as the window spare
+fetch request           51         ``req_valid``          no request valid; then no request valid and a
+                                                          request made (a flush, pixels or a window)
+======================  =========  =====================  ==============================================
+
+The request record leaves on ``req_data``, so while ``req_valid`` is low the port now shows an older
+record. The interface gives ``req_data`` no meaning while ``req_valid`` is low. The classifier's stage
+registers could have been changed the same way, but they are gated on their exact accept conditions,
+since changing them makes registers downstream differ too, and they save little (about 250 flops).
+
+These groups of 8 or more keep their hold selects:
+
+==========================================  =====  ===============  ===========================================
+Group                                       Flops  Load rate        Reason
+==========================================  =====  ===============  ===========================================
+lane bests (``lane_best_q``, three lanes)   93     1.4 to 1.7%           the best update is fixed as an 18-bit
+                                                                    compare and a select in one cycle
+held best cost and number (``best_q``)      25     1.3%                  as above
+held best vector (``best_q``, ``best_mv``)  32     1.0%                  as above
+==========================================  =====  ===============  ===========================================
+
+The load rate is the share of core cycles, out of reset, in which the group takes a new value in
+the bench's workload run (``make load-rates``, 37,652 cycles). Every other register with a hold select is in a group of fewer than 8 flops (about 240 flops at
+synthesis), where a gate would cost about as much area as the selects it replaces.
 
 Floorplan
 ---------
