@@ -88,6 +88,6 @@ signoff: layout-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/rru $(SIGNOFF_ARGS)
 	$(MAKE) signoff-own
 
-signoff-own: reset-x layout-check layout-check-final layout-report hold-selects routed-cells
+signoff-own: reset-x layout-check layout-check-final layout-report hold-selects routed-cells release-equiv
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/final/rru.v
 	@echo "signoff-own: the project's own checks passed"
