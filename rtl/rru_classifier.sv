@@ -209,9 +209,10 @@ module rru_classifier
   logic         g_scaled;
   logic         g_has_right;
   logic         g_has_below;
-  // Each member is written on its own gated clock, which lint would report as several drivers.
+  // Each member is written on its own gated clock, which lint would report as several drivers. The
+  // array is packed, so that no tool reads it as a memory with four write clocks.
   /* verilator lint_off MULTIDRIVEN */
-  source_t      group [4];
+  source_t [3:0] group;
   /* verilator lint_on MULTIDRIVEN */
   logic [15:0]  gathered_mode;
   logic [3:0]   member;

@@ -50,9 +50,10 @@ module rru_intake
   } intake_state_e;
 
   // input slice
-  // Each slot is written on its own gated clock, which lint would report as several drivers.
+  // Each slot is written on its own gated clock, which lint would report as several drivers. The
+  // array is packed, so that no tool reads it as a memory with two write clocks.
   /* verilator lint_off MULTIDRIVEN */
-  logic [RECORD_BITS-1:0] slot_data [2];
+  logic [1:0][RECORD_BITS-1:0] slot_data;
   /* verilator lint_on MULTIDRIVEN */
   logic [1:0]             slot_valid;
   logic                   push;

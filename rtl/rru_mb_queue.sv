@@ -21,9 +21,10 @@ module rru_mb_queue
   localparam int ALMOST_FULL_USED = DEPTH - 8;
 
   // Each entry is written in its own block on its own gated clock. The linter takes this
-  // for a multiple driver, so that check is off for the array alone.
+  // for a multiple driver, so that check is off for the array alone. The array is packed, so
+  // that no tool reads it as a memory with 32 write clocks.
   /* verilator lint_off MULTIDRIVEN */
-  mb_entry_t  entries [DEPTH];
+  mb_entry_t [DEPTH-1:0] entries;
   /* verilator lint_on MULTIDRIVEN */
   logic [5:0] write_pointer;
   logic [5:0] fetch_pointer;

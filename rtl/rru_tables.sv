@@ -43,11 +43,12 @@ module rru_tables
   logic        committed_bank;
   logic        stream_error;
   logic [1:0]  in_flight;
-  // Each context is written on its own gated clock, which lint would report as several drivers.
+  // Each context is written on its own gated clock, which lint would report as several drivers. The
+  // arrays are packed, so that no tool reads them as memories with two write clocks.
   /* verilator lint_off MULTIDRIVEN */
   logic [1:0]  context_bank;
-  logic [11:0] context_lambda [2];
-  logic [5:0]  context_qp     [2];
+  logic [1:0][11:0] context_lambda;
+  logic [1:0][5:0]  context_qp;
   /* verilator lint_on MULTIDRIVEN */
 
   // address decode

@@ -281,6 +281,27 @@ def main():
                  macro_types, holds)
     new = Design("new", elaborate("new", read_list(args.new), models, args.top, args.param, args.out),
                  macro_types, holds)
+
+    # An array that became packed is named by element and bit in both designs. The reference's
+    # unpacked array comes out as one vector with element 0 at its top, the packed one with
+    # element 0 at its bottom.
+    for array in changes.get("packed", []):
+        found = 0
+        width = array["width"]
+        for design in (ref, new):
+            size = len(design.module["netnames"].get(array["name"], {}).get("bits", [])) // width
+            for bit, names in design.names.items():
+                for name in list(names):
+                    flat = re.fullmatch(re.escape(array["name"]) + r"\[(\d+)\]", name)
+                    if flat:
+                        index = int(flat.group(1))
+                        element = index // width if design is new else size - 1 - index // width
+                        names.remove(name)
+                        names.append(f"{array['name']}[{element}][{index % width}]")
+                        found += 1
+        if not found:
+            fail(f"the packed array {array['name']} was not found")
+        log(f"  packed array {array['name']}: elements of {array['width']} bits")
     log(f"reference: {len(ref.flops)} flops, {ref.gated} behind clock gates; "
         f"new: {len(new.flops)} flops, {new.gated} behind clock gates")
 
