@@ -63,7 +63,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
+      "+test=stalls +seed=1 +cases=tests/cases/release12",
       "+test=stalls +seed=2",
       "+test=core_reset",
       "+test=ring_reset",

@@ -115,6 +115,18 @@ class MovingPicture(TexturedPicture):
         return self.displaced(mb_x, mb_y, 4 * centre_x + 2 * step_x, 4 * centre_y + 2 * step_y, key)
 
 
+class CornerPicture(TexturedPicture):
+    """Textured picture whose blocks move to the edge of the integer search or just inside it."""
+
+    STEPS = (-4, -3, 3, 4)
+
+    def current(self, mb_x, mb_y, centre_x, centre_y):
+        key = mb_y * 256 + mb_x
+        step_x = self.STEPS[mix(self.seed, 7, key) % len(self.STEPS)]
+        step_y = self.STEPS[mix(self.seed, 8, key) % len(self.STEPS)]
+        return self.displaced(mb_x, mb_y, 4 * centre_x + 2 * step_x, 4 * centre_y + 2 * step_y, key)
+
+
 class Pictures:
     def __init__(self):
         self.frames = []
@@ -313,6 +325,25 @@ def workload_s0():
         vectors = smooth_vectors(seed, {0: (-40 + 12 * number, 26), 1: (14, -10 + 6 * number)},
                                  intra={(1, 6, 2 + number)})
         seg.frame(bank, 28, vectors, MovingPicture(2001 + number, 16, 8))
+    return seg
+
+
+def release12_basic():
+    # The basic segment, then two frames whose searches end on the corners of the integer grid
+    # and on every half-pel side, with an ignored type-3 record after each source row whose QP
+    # field differs from the frame's.
+    seg = basic_s0()
+    seg.case = "release12/basic"
+    bank = layout(10, 6, 16,
+                  tile(0, 0, 4, 5, base=0),
+                  tile(5, 0, 9, 5, scale=1280, base=8))
+
+    def ignored(number, row):
+        return [m.frame_start_record(51 - row, row) | 2]
+
+    for number, seed in enumerate((301, 302)):
+        vectors = smooth_vectors(seed, {0: (10 - 8 * number, -12), 1: (-16, 6 + 4 * number)}, spread=20)
+        seg.frame(bank, 24 + 6 * number, vectors, CornerPicture(3001 + number, 10, 6), extra=ignored)
     return seg
 
 
@@ -636,7 +667,7 @@ def counts_post(tables):
 
 
 SEGMENTS = [basic_s0, workload_s0, frames_s0, ties_s0, predictor_s0, layouts_s0, layouts_s1, reset_pre, reset_post,
-            counts_s0, counts_cut, counts_post]
+            counts_s0, counts_cut, counts_post, release12_basic]
 
 # segments that start from the tables that the segment before them left
 CHAINED = (reset_post, counts_cut, counts_post)
