@@ -233,3 +233,58 @@ same kind of review before any RTL was changed.
      - minor
      - The ECO builds in a folder of its own, and its frozen start is the 1.0 final layout.
      - ``make signoff`` from a clean checkout gives both verdicts
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2, which replaces hold selects by register clock gates and takes release
+1.1 into the sources, had the same kind of review before any RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 26
+     - The window and pixel input heads and spares, the classifier stages and the fetch request
+       load whenever they are empty, so a rule that keeps the select where the enable is active on
+       most cycles leaves about 1,080 flops with a select, plus 253 in groups under 8 flops and 150
+       in the best update. The goals of 1,000 flops with a select and 65,000 cells at synthesis
+       could not both be met.
+     - serious
+     - A register unused while its valid flag is low may load only when valid data arrives, as a
+       named deliberate change. The goals are at most 1,500 flops with a select, 66,000 cells at
+       synthesis and 82,000 routed.
+     - run 008: first gated synthesis, 392 flops with a select, 297 clock gates, 61,628 cells
+       (``make hold-selects``); the specification names the five changed groups
+   * - 27
+     - The sign-off's equivalence compares the 1.2 netlist with the 1.2 RTL, so a gate enable that
+       is wrong in a rare case (a reset in a load cycle, a stall with the spare full) is proved
+       equal to itself, and the bench is the only other check.
+     - serious
+     - An own release check proves release 1.2 equal to release 1.1 register by register, each
+       clock gate taken as its registers' enable, with only the named changes compared while
+       their valid flags are set. Mutant survivors get a case, a seed or a proof.
+     - ``make release-equiv`` (in ``make signoff``), shown failing on a wrong enable by
+       ``make release-equiv-bad``; mutants of the 1.2 RTL with the sign-off's draw and
+       ``--seed 2`` (run 008)
+   * - 28
+     - The hold-buffer goal was release 1.0's 2,427 while 1.1 has 2,428, and removing a select
+       leaves register-to-register copies with no cell between the flops (the pixel input's pair
+       register takes the head's output directly, with the two on different gates).
+     - serious
+     - Hold buffers are counted by class after the first tree with the gates and stay at most
+       2,428, apart from register copies that lost their select, which run 008 counts and names.
+     - hold buffers by class in run 008 (``scripts/hold_buffers.py``); hold at FF in sign-off
+   * - 29
+     - The lane bests and the held best cost and vector are groups of 8 flops or more with one load
+       condition, so the rule would gate them, while the requirements fix the best update as an
+       18-bit compare and a select in one cycle.
+     - serious
+     - These groups keep their selects, for that reason.
+     - the specification's list of groups that keep a select, with load rates (``make load-rates``);
+       the list of flops with a select that ``make hold-selects`` writes from the synthesized netlist
