@@ -128,12 +128,13 @@ dict for {pin net_name} $sram_pins {
 global_connect
 detailed_placement
 
-# Clock the gates of the input-port registers two tree levels higher. Data
-# from the pins counts from the mean clock arrival with no minimum delay, and
-# a gated port register below a leaf buffer is clocked 25 to 30 ps after the
-# mean, which cost it two or three hold buffers a bit. Two levels up puts it
-# near the mean, inside the port-register limit of 30 ps. The heads also
-# feed the SRAMs' write data, which the SRAMs' earlier clock (below) allows.
+# Clock the gates of the input-port registers PORT_GATE_LEVELS tree levels
+# higher. Data from the pins counts from the mean clock arrival with no
+# minimum delay, and a gated port register below a leaf buffer is clocked
+# 25 to 30 ps after the mean, which cost it two or three hold buffers a bit.
+# One level up puts it within 30 ps of the mean at SS. Two levels saved 860
+# more hold buffers but clocked the heads and spares 62 ps early, beyond the
+# port-register limit of 5% of the period.
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -156,7 +157,7 @@ foreach name {
   }
   set pin [$gate findITerm CLK]
   set net [$pin getNet]
-  for {set level 0} {$level < 2} {incr level} {
+  for {set level 0} {$level < $::env(PORT_GATE_LEVELS)} {incr level} {
     set driver [tree_driver $net]
     if {$driver eq "NULL"} {
       fail "$name is not clocked by a tree buffer"

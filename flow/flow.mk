@@ -44,6 +44,9 @@ export CTS_MAX_SKEW ?= 40
 
 # tree levels above the nearest leaf's own feed at which each SRAM is clocked
 export SRAM_CLOCK_LEVELS ?= 2
+
+# tree levels by which the gates of the input-port registers are moved up
+export PORT_GATE_LEVELS ?= 1
 export HOLD_MARGIN ?= 10
 
 # Routing
