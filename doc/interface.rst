@@ -46,6 +46,10 @@ Port                   Dir   Bits   Clock       Function
 ``scan_out``           out   17     shift       chain outputs
 =====================  ====  =====  ==========  ==============================================
 
+Every valid/ready link carries data only while its valid is high, and the other side must not read
+it otherwise. From release 1.2 the request record on ``req_data`` keeps an older value while
+``req_valid`` is low, where release 1.1 showed the record being prepared.
+
 Pixels are unsigned 8-bit values. Pixel i of a row lies in bits 8i + 7 to 8i, with pixel 0 the
 leftmost.
 

@@ -494,5 +494,9 @@ what the RTL needs, and ``LANES`` is 3, the setting nearer 50,000. The parts tha
 against the plan are the interpolator's line buffer and filters, the two layout banks with the
 lambda table (about 3,300 flops), the classifier and the 32-entry queue (about 2,300 flops).
 
+Release 1.2 replaces hold selects by clock gates (see Register clock gating). The same RTL with
+gates in place of selects synthesizes to 61,628 cells against 69,751 for release 1.1, with the same
+18,533 registers, 297 clock gates against 181, and 392 flops with a hold select against 5,798.
+
 The plan's scan chains of 900 flops rested on the planned size. The chains now follow the flop
 count instead, 16 balanced core chains of about 1,100 flops (see Clocks, resets and modes).
