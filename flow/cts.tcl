@@ -129,12 +129,12 @@ global_connect
 detailed_placement
 
 # Clock the gates of the input-port registers PORT_GATE_LEVELS tree levels
-# higher. Data from the pins counts from the mean clock arrival with no
-# minimum delay, and a gated port register below a leaf buffer is clocked
-# 25 to 30 ps after the mean, which cost it two or three hold buffers a bit.
-# One level up puts it within 30 ps of the mean at SS. Two levels saved 860
-# more hold buffers but clocked the heads and spares 62 ps early, beyond the
-# port-register limit of 5% of the period.
+# higher, through a buffer of their own (PORT_GATE_BUFFER). Data from the
+# pins counts from the mean clock arrival with no minimum delay, and a gated
+# port register below a leaf buffer is clocked 25 to 30 ps after the mean,
+# which cost it two or three hold buffers a bit. One level up with no buffer
+# clocked the heads 28 ps ahead of the mean and widened the skew at SS to
+# 47 ps; with the buffer they lie within 12 ps of the mean.
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -166,7 +166,21 @@ foreach name {
   }
   set leaf_net [$pin getNet]
   $pin disconnect
-  $pin connect $net
+  if {$::env(PORT_GATE_BUFFER) eq ""} {
+    $pin connect $net
+  } else {
+    # take back part of the level through a small buffer of the gate's own
+    set count [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] port_gate_buffer_*]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_GATE_BUFFER)] port_gate_buffer_$count]
+    set buffered [odb::dbNet_create $block port_gate_clock_$count]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $pin connect $buffered
+    lassign [$gate getLocation] gate_x gate_y
+    $buffer setLocation $gate_x $gate_y
+    $buffer setPlacementStatus PLACED
+  }
   puts [format "cts: %s moved from %s to %s" $name [$leaf_net getName] [$net getName]]
 
   # remove a leaf buffer that no longer drives anything

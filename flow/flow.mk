@@ -47,6 +47,9 @@ export SRAM_CLOCK_LEVELS ?= 2
 
 # tree levels by which the gates of the input-port registers are moved up
 export PORT_GATE_LEVELS ?= 1
+
+# buffer between the moved gates and the tree, none if empty
+export PORT_GATE_BUFFER ?= BUFx12f_ASAP7_75t_L
 export HOLD_MARGIN ?= 10
 
 # Routing
