@@ -85,3 +85,18 @@ $(VIEWS_WORK)/arcs_model_%.txt: $(VIEWS_DIR)/rru_%.lib $(VIEWS_DIR)/rru_func.sdc
 	$(call views_run,flow/views_arcs.tcl,arcs_model_$*,\
 	  VIEWS_CORNER=$(call views_corner,$*) VIEWS_SIDE=model VIEWS_SDC=$(VIEWS_DIR)/rru_func.sdc VIEWS_LIB=$< \
 	  VIEWS_NETLIST=$(VIEWS_DIR)/rru.v VIEWS_ARCS=$@ VIEWS_WORK=$(VIEWS_WORK))
+
+# Compare the views with an earlier release's, built in a clone of its own
+# commit: the LEF must equal theirs apart from its first line, which names
+# its sources, and the model arcs that moved by more than 5 ps are listed.
+# LEF_VIEWS is 1.0's views folder, ARC_VIEWS the previous release's.
+.PHONY: views-compare
+views-compare: views
+	@test -n "$(LEF_VIEWS)" -a -n "$(ARC_VIEWS)" || { echo "views-compare: give LEF_VIEWS and ARC_VIEWS"; exit 1; }
+	@tail -n +2 $(LEF_VIEWS)/rru.lef > $(VIEWS_WORK)/lef_before.txt
+	@tail -n +2 $(VIEWS_DIR)/rru.lef > $(VIEWS_WORK)/lef_now.txt
+	@cmp -s $(VIEWS_WORK)/lef_before.txt $(VIEWS_WORK)/lef_now.txt \
+	  || { echo "views-compare: the LEF differs from $(LEF_VIEWS)/rru.lef"; exit 1; }
+	@echo "views-compare: the LEF equals $(LEF_VIEWS)/rru.lef apart from its first line"
+	python3 scripts/eco_arcs.py --threshold 5 $(addprefix --before ,$(foreach corner,ss ff,$(ARC_VIEWS)/work/arcs_model_$(corner).txt)) \
+	  $(addprefix --after ,$(foreach corner,ss ff,$(VIEWS_WORK)/arcs_model_$(corner).txt)) | tee $(VIEWS_WORK)/arcs_moved.txt
