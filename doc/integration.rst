@@ -9,6 +9,40 @@ the block. Figures come from the whole sign-off run of the release layout (run 0
 08d572b), except where a command is named beside them. Those were measured on the release layout
 with that command.
 
+Release 1.2
+-----------
+
+Release 1.2 clocks register groups through clock gates in place of hold selects (Cornwallite-RRU
+specification, section Register clock gating). The block was laid out again from the release 1.0
+floorplan, so the outline, the pins, their layers and order and the supply grid are those of
+releases 1.0 and 1.1. The LEF from ``make views`` equals release 1.0's apart from its first line,
+which names its sources (``make views-compare``, run 008). Nothing changes at the ports, but
+``req_data`` keeps an older record while ``req_valid`` is low, where the interface gives it no
+meaning.
+
+The layout is new, so take the Liberty, netlist, SPEF and GDS together. Of the 144 arcs that
+``make views`` compares a corner, 129 moved by more than 5 ps at SS and 135 at FF against
+release 1.1. The largest moves of each kind:
+
+==================  ==========================  ==========  ==========  ======
+Pin                 Arc                         1.1         1.2         Corner
+==================  ==========================  ==========  ==========  ======
+``dec_ready``       setup, falling              -14.45 ps   73.12 ps    SS
+``ref_tvalid``      setup, rising               2.78 ps     87.94 ps    SS
+``ref_tvalid``      setup, rising               -26.48 ps   16.45 ps    FF
+``pix_tdata[127]``  hold, rising                103.84 ps   161.59 ps   SS
+``ref_tlast``       hold, rising                84.65 ps    110.57 ps   FF
+``scan_out[15]``    clock to output, max rise   558.31 ps   493.20 ps   SS
+``scan_out[16]``    clock to output, max rise   143.97 ps   173.48 ps   FF
+==================  ==========================  ==========  ==========  ======
+
+The setup arcs of ``ref_tvalid``, ``pix_tvalid`` and ``dec_ready`` grew because these pins now
+reach clock-gate enables, which must settle before the gate's earlier clock. Every port still meets
+its budget in the sign-off (run 008). The power with the workload at the typical corner is
+55.4 mW against 63.8 mW for release 1.1, an estimate, since the SRAMs' power is what their
+Liberty and the specification's 3 mW state. The core scan chains hold 1,105 or 1,106 flops, as in release 1.1,
+but the flow now stitches them all, by clock leaf.
+
 Release 1.1
 -----------
 

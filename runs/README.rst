@@ -106,3 +106,36 @@ cause and the fix. Slack is setup slack at the SS corner unless a column says ot
      - 85,239 (flow)
      - 13,279
      - 007_frame_count_eco.rst
+   * - 008 release 1.2, gated RTL, port gates two levels up
+     - c399678
+     - GDS, SIGNOFF FAIL (mutants 80%, rtl, clocks: port registers 62 ps from the mean)
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - 008_clock_gating.rst
+   * - 008 packed arrays, port gates one level up
+     - dad15f7
+     - GDS, SIGNOFF PASS; own check failed (core_clk skew 46.6 ps at SS)
+     - +55.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 70,587 (placed, sign-off)
+     - 12,539
+     - 008_clock_gating.rst
+   * - 008 release 1.2, port gates one level up through a buffer
+     - 9cfa0eb
+     - GDS, SIGNOFF PASS, own checks passed
+     - +32.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 76,614 (flow)
+     - 12,553
+     - 008_clock_gating.rst

@@ -3,19 +3,19 @@ rru,bench_passthrough_mb_cycles,3
 rru,bench_refined_mb_cycles,234
 rru,bench_traffic_end_ns,35276.8
 rru,bench_traffic_start_ns,8689.8
-rru,cell_area_um2,13226.9
+rru,cell_area_um2,12553.4
 rru,core_area_um2,50883
 rru,die_area_um2,52907.9
-rru,excepted_endpoints,1924
+rru,excepted_endpoints,2056
 rru,exceptions,17
-rru,hold_slack_ns,0.008004
+rru,hold_slack_ns,0.008537
 rru,max_delays_ns,0.941
 rru,period_ns,0.941
-rru,power_mw,63.7092
-rru,setup_slack_ns,0.02703
-rru,synth_cells,68979
-rru,timed_endpoints,75598
-rru,wire_length_um,624135
+rru,power_mw,55.3992
+rru,setup_slack_ns,0.032813
+rru,synth_cells,61621
+rru,timed_endpoints,75910
+rru,wire_length_um,607583
 rru_eco,bench_passthrough_mb_cycles,3
 rru_eco,bench_refined_mb_cycles,234
 rru_eco,bench_traffic_end_ns,35276.8
