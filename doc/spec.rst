@@ -406,10 +406,10 @@ These groups of 8 or more keep their hold selects:
 ==========================================  =====  ===============  ===========================================
 Group                                       Flops  Load rate        Reason
 ==========================================  =====  ===============  ===========================================
-lane bests (``lane_best_q``, three lanes)   93     1.4 to 1.7%           the best update is fixed as an 18-bit
+lane bests (``lane_best_q``, three lanes)   93     1.4 to 1.7%      the best update is fixed as an 18-bit
                                                                     compare and a select in one cycle
-held best cost and number (``best_q``)      25     1.3%                  as above
-held best vector (``best_q``, ``best_mv``)  32     1.0%                  as above
+held best cost and number (``best_q``)      25     1.3%             as above
+held best vector (``best_q``, ``best_mv``)  32     1.0%             as above
 ==========================================  =====  ===============  ===========================================
 
 The load rate is the share of core cycles, out of reset, in which the group takes a new value in

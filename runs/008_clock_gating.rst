@@ -1,5 +1,5 @@
 008: release 1.2, register clock gating
-======================================
+=======================================
 
 Release 1.1's netlist held 5,798 flops whose value returned through a select in front of D, most
 of them in the queue (2,278), the search control, the classifier, the window and pixel inputs,
@@ -214,6 +214,10 @@ recorded 63.806 mW. The flops' power halves. The SRAMs' 42.05 mW, three quarters
 each macro's 3 mW of the specification and what its typical-only Liberty states for the clock on
 every cycle, so it does not move.
 
+``signoff run signoff/rru.toml --release -j 8`` on the same layout, in the clone moved on to
+c2f9871 with the recorded figures committed, gave **SIGNOFF PASS rru: 29 passed**, the lock and
+the record (19 of 19 figures) among them, in 37 minutes beside two DRC draws.
+
 The layout picture is doc/layout.png. The views (``make views``, checked 168 of 168) and the LEF
 and arc comparison with releases 1.0 and 1.1 (``make views-compare`` against the views of a
 rebuilt 1d43111) are in the integration guide, section Release 1.2.
@@ -223,6 +227,7 @@ Not done
 
 * The routed hold buffers (3,053) stand above release 1.1's 2,428; the goal as stated, counted
   after the first tree, is met at 2,024.
-* DRC: only the sign-off's draw of 114 windows was run on the release layout when this record was written.
+* DRC: the sign-off's draw and two more (seeds 11 and 12, no violation in any) drew 222 of the
+  462 windows of the L; the rest were not checked on this layout.
 * Survivors of the second mutant draw and the control draws, with no test yet (README, Open
   items).
