@@ -147,3 +147,11 @@ equiv: $(SYNTH_NETLIST)
 	  tail -5 run.log; test $$status -eq 0 || { echo "equiv: exit $$status, not proved"; exit 1; }
 
 .PHONY: tools-check synth synth-counts sim sim-synth reset-x scan-shift equiv FORCE
+
+# Load rates in the workload of the groups that keep a hold select
+load-rates: $(SIM_CELLS)
+	@echo "load-rates: the workload run with a counter of each kept group's loads"
+	poppy sim --timescale 1ns/1ps $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) tests/load_rates.sv -v $(SIM_CELLS) \
+	  --top $(BENCH_TOP) --top load_rates +test=workload +period_ns=$(PERIOD_NS)
+
+.PHONY: load-rates
