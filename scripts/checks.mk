@@ -33,10 +33,3 @@ routed-cells:
 
 .PHONY: hold-selects routed-cells
 
-# Load rates in the workload of the groups that keep a hold select
-load-rates: $(SIM_CELLS)
-	@echo "load-rates: the workload run with a counter of each kept group's loads"
-	poppy sim --timescale 1ns/1ps $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) tests/load_rates.sv -v $(SIM_CELLS) \
-	  --top $(BENCH_TOP) --top load_rates +test=workload +period_ns=$(PERIOD_NS)
-
-.PHONY: load-rates
