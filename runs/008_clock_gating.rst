@@ -227,7 +227,8 @@ Not done
 
 * The routed hold buffers (3,053) stand above release 1.1's 2,428; the goal as stated, counted
   after the first tree, is met at 2,024.
-* DRC: the sign-off's draw and two more (seeds 11 and 12, no violation in any) drew 222 of the
-  462 windows of the L; the rest were not checked on this layout.
+* DRC: the sign-off's draw and four more (``--only drc --seed N -j 3``, seeds 11 to 14, no
+  violation in any, about 28 minutes each, two at a time) drew 257 of the 462 windows of the L
+  (222 after seeds 11 and 12); the other 205 were not checked on this layout.
 * Survivors of the second mutant draw and the control draws, with no test yet (README, Open
   items).
