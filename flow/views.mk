@@ -35,8 +35,8 @@ $(VIEWS_STAMP): FORCE
 	  test -f $$file || { echo "views: no $$file, lay the block out first (make layout-final)"; exit 1; }; \
 	done
 	@mkdir -p $(@D)
-	@stat -c '%n %s %Y' $(addprefix $(VIEWS_FINAL)/,rru.odb rru.def rru.v rru.spef rru.gds) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; stat -c '%n %s %Y' $(addprefix $(VIEWS_FINAL)/,rru.odb rru.def rru.v rru.spef rru.gds) > $$tmp; \
+	  if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; fi
 
 # Build every view from the final layout, then hold the views to the design
 views: $(VIEW_FILES) $(VIEWS_CHECKED)
