@@ -44,8 +44,8 @@ SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 # Stamp the inputs by content, so that a checkout or a touch alone does not rebuild.
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ echo "LANES=$(LANES)"; sha256sum $(SYNTH_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; { echo "LANES=$(LANES)"; sha256sum $(SYNTH_INPUTS); } > $$tmp; \
+	  if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: rru with LANES=$(LANES)"
