@@ -215,11 +215,13 @@ class Segment:
     def record(self, word):
         self.si.append((len(self.ring_ops), word))
 
-    def frame(self, bank, qp, vectors, picture, extra=None, start_spare=0, tail=0, before_tail=None):
+    def frame(self, bank, qp, vectors, picture, extra=None, start_spare=0, tail=0, before_tail=None, hold=None):
         """Append one frame; vectors(tile, sx, sy) gives the SourceRecord fields of a source macroblock.
 
         With tail and before_tail, before_tail(first decision of the frame) is called before the
         last tail source rows are appended, so that ring accesses it adds hold those rows back.
+        With hold = (tile, row, sx, call), call(first decision of the frame) is called before that
+        record is appended, so that ring accesses it adds hold back the rest of the row.
         """
         first = self.decisions
         self.record(m.frame_start_record(qp, start_spare))
@@ -231,6 +233,8 @@ class Segment:
                 before_tail(first)
             entry = bank.tiles[number]
             for sx in range(entry.src_w):
+                if hold and hold[:3] == (number, row, sx):
+                    hold[3](first)
                 fields = vectors(number, sx, row)
                 self.record(m.SourceRecord(number, sx, row, **fields).encode())
             if extra:
@@ -341,9 +345,46 @@ def release12_basic():
     def ignored(number, row):
         return [m.frame_start_record(51 - row, row) | 2]
 
+    firsts = []
     for number, seed in enumerate((301, 302)):
         vectors = smooth_vectors(seed, {0: (10 - 8 * number, -12), 1: (-16, 6 + 4 * number)}, spread=20)
-        seg.frame(bank, 24 + 6 * number, vectors, CornerPicture(3001 + number, 10, 6), extra=ignored)
+        firsts.append(seg.frame(bank, 24 + 6 * number, vectors, CornerPicture(3001 + number, 10, 6),
+                                extra=ignored))
+
+    # Two frames on bank 1, whose tiles 4, 7 and 12 take more source rows than a tile has ring
+    # rows, so that each reuses its ring rows in both contexts.
+    tall = layout(10, 8, 16,
+                  None, None, None, None,
+                  tile(0, 0, 4, 4, base=0),
+                  None, None,
+                  tile(5, 0, 9, 4, scale=768, base=8),
+                  None, None, None, None,
+                  tile(0, 5, 9, 7, scale=768, base=0))
+    seg.write_bank(1, tall, wait=firsts[1] + 1)
+    seg.commit(1, wait=firsts[1] + 1)
+
+    # In the second frame, hold back the rest of tile 12's second source row after its first
+    # record until every decision that does not read the row is out, so that the row stands
+    # part-written while the classifier waits for it.
+    def hold_row(first):
+        order = row_order(tall)
+        held = order.index((12, 1))
+        ready = 0
+        for mb_y in range(tall.height):
+            needed = [order.index((number, m.rows_read(entry, mb_y)[-1]))
+                      for number, entry in enumerate(tall.tiles) if entry.enable and entry.y0 <= mb_y <= entry.y1]
+            if max(needed, default=-1) >= held:
+                break
+            ready = mb_y + 1
+        seg.read(m.REG_LAMBDA + 30, wait=first + ready * tall.width)
+
+    for number, seed in enumerate((303, 304)):
+        vectors = smooth_vectors(seed, {4: (12, -8 + 6 * number), 7: (-14, 10), 12: (6 - 4 * number, 4)})
+        seg.frame(tall, 26 + 4 * number, vectors, MovingPicture(3003 + number, 10, 8),
+                  hold=(12, 1, 5, hold_row) if number else None)
+
+    # the status word once every decision is out: committed bank 1, no stream error, no frame in flight
+    seg.read(m.REG_STATUS, wait=seg.decisions)
     return seg
 
 
