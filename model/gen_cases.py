@@ -351,37 +351,42 @@ def release12_basic():
         firsts.append(seg.frame(bank, 24 + 6 * number, vectors, CornerPicture(3001 + number, 10, 6),
                                 extra=ignored))
 
-    # Two frames on bank 1, whose tiles 4, 7 and 12 take more source rows than a tile has ring
-    # rows, so that each reuses its ring rows in both contexts.
+    # Two frames on bank 1, whose tiles 4 and 7 take more source rows than a tile has ring rows,
+    # so that each reuses its ring rows, in context 1 for the first frame and 0 for the second.
+    # Tile 7 starts at output row 2, so the classifier sweeps it before it has a row, and tile 12
+    # lies below tile 4 on its ring columns.
     tall = layout(10, 8, 16,
                   None, None, None, None,
                   tile(0, 0, 4, 4, base=0),
                   None, None,
-                  tile(5, 0, 9, 4, scale=768, base=8),
+                  tile(5, 2, 9, 7, scale=768, base=8),
                   None, None, None, None,
-                  tile(0, 5, 9, 7, scale=768, base=0))
+                  tile(0, 5, 4, 7, scale=768, base=0))
     seg.write_bank(1, tall, wait=firsts[1] + 1)
     seg.commit(1, wait=firsts[1] + 1)
 
-    # In the second frame, hold back the rest of tile 12's second source row after its first
-    # record until every decision that does not read the row is out, so that the row stands
-    # part-written while the classifier waits for it.
-    def hold_row(first):
-        order = row_order(tall)
-        held = order.index((12, 1))
-        ready = 0
-        for mb_y in range(tall.height):
-            needed = [order.index((number, m.rows_read(entry, mb_y)[-1]))
-                      for number, entry in enumerate(tall.tiles) if entry.enable and entry.y0 <= mb_y <= entry.y1]
-            if max(needed, default=-1) >= held:
-                break
-            ready = mb_y + 1
-        seg.read(m.REG_LAMBDA + 30, wait=first + ready * tall.width)
+    def hold_back(number, row):
+        # Hold back the records from here on until every decision that reads no later source row
+        # is out, so that the classifier waits for this row.
+        def call(first):
+            order = row_order(tall)
+            held = order.index((number, row))
+            ready = 0
+            for mb_y in range(tall.height):
+                needed = [order.index((n, m.rows_read(entry, mb_y)[-1]))
+                          for n, entry in enumerate(tall.tiles) if entry.enable and entry.y0 <= mb_y <= entry.y1]
+                if max(needed, default=-1) >= held:
+                    break
+                ready = mb_y + 1
+            seg.read(m.REG_LAMBDA + 30, wait=first + ready * tall.width)
+        return call
 
+    # The second frame holds back tile 12's source row 1 from column 3 on, so that the row stands
+    # part-written while the classifier waits for it.
+    holds = (None, (12, 1, 3, hold_back(12, 1)))
     for number, seed in enumerate((303, 304)):
         vectors = smooth_vectors(seed, {4: (12, -8 + 6 * number), 7: (-14, 10), 12: (6 - 4 * number, 4)})
-        seg.frame(tall, 26 + 4 * number, vectors, MovingPicture(3003 + number, 10, 8),
-                  hold=(12, 1, 5, hold_row) if number else None)
+        seg.frame(tall, 26 + 4 * number, vectors, MovingPicture(3003 + number, 10, 8), hold=holds[number])
 
     # the status word once every decision is out: committed bank 1, no stream error, no frame in flight
     seg.read(m.REG_STATUS, wait=seg.decisions)
