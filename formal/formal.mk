@@ -79,3 +79,51 @@ release-equiv-bad: $(RELEASE_DIR)/base/files.txt
 	  test $$status -ne 0 && grep -q "not proved" $(RELEASE_DIR)/bad/proof.log \
 	  || { echo "release-equiv-bad: the wrong enable was not caught"; exit 1; }
 	@echo "release-equiv-bad: the wrong enable was caught"
+
+# Classifier mutant 105, whose member 3 load ignores the lane of word 2
+CLASSIFIER_DIR := build/formal_classifier
+CLASSIFIER_RTL := rtl/rru_pkg.sv rtl/rru_clock_gate.sv rtl/rru_classifier.sv
+CLASSIFIER_SOURCES := $(CLASSIFIER_RTL) formal/clock_gate_model.sv formal/classifier_miter.sv \
+  formal/classifier_relations.sv formal/classifier.sby
+# the registers that the relations compare by hand
+CLASSIFIER_UNPAIRED := group c_max_x c_min_x c_max_y c_min_y out_entry
+
+.PHONY: classifier-proof
+
+# list the registers of the classifier
+$(CLASSIFIER_DIR)/registers.txt: $(CLASSIFIER_RTL) formal/clock_gate_model.sv
+	@mkdir -p $(@D)
+	@echo "classifier-proof: listing the registers of rru_classifier"
+	@yosys -q -l $(CLASSIFIER_DIR)/registers.log -p 'read_slang --top rru_classifier -D SYNTHESIS $(CLASSIFIER_RTL) formal/clock_gate_model.sv; proc; opt_clean; tee -q -o $@ select -list t:$$dff %co:+[Q] w:* %i; tee -q -a $@ select -list m:*'
+
+# pair them between the two copies, all at the start and all but the unpaired ones later
+$(CLASSIFIER_DIR)/start_pairs.svh $(CLASSIFIER_DIR)/held_pairs.svh &: $(CLASSIFIER_DIR)/registers.txt
+	@sed -n 's|^rru_classifier/\(.*\)$$|      `CLASSIFIER_PAIR(\1)|p' $< > $(CLASSIFIER_DIR)/start_pairs.svh
+	@grep -v -E '\(($(subst $(eval) ,|,$(CLASSIFIER_UNPAIRED)))\)' $(CLASSIFIER_DIR)/start_pairs.svh > $(CLASSIFIER_DIR)/held_pairs.svh
+	@start=$$(wc -l < $(CLASSIFIER_DIR)/start_pairs.svh); held=$$(wc -l < $(CLASSIFIER_DIR)/held_pairs.svh); \
+	  echo "classifier-proof: $$start registers, $$held held equal"; \
+	  [ $$(wc -l < $<) -eq $$start ] && [ $$((start - held)) -eq $(words $(CLASSIFIER_UNPAIRED)) ] \
+	    || { echo "classifier-proof: the register list does not pair up"; rm -f $(CLASSIFIER_DIR)/*_pairs.svh; exit 1; }
+
+# write the mutated copies
+$(CLASSIFIER_DIR)/%/rru_classifier_mutant.sv: rtl/rru_classifier.sv formal/classifier_mutate.py
+	@python3 formal/classifier_mutate.py --mutant $* --out $@
+
+# Run one task and require its verdict. A search that must fail must end in a trace.
+define classifier_task
+	@echo "classifier-proof: $(2)"
+	@cd formal && sby -f --prefix ../$(CLASSIFIER_DIR)/classifier classifier.sby $(1) > ../$(CLASSIFIER_DIR)/$(1).log 2>&1; \
+	  grep -E "summary: (engine|successful|counterexample|  failed|  reached|unreached)|DONE" ../$(CLASSIFIER_DIR)/$(1).log \
+	    | sed 's/^SBY *[0-9:]* //'; \
+	  grep -q "DONE ($(3)," ../$(CLASSIFIER_DIR)/$(1).log || { echo "classifier-proof: $(1) did not end in $(3)"; exit 1; }; \
+	  [ "$(3)" = PASS ] || grep -q "summary: counterexample trace:" ../$(CLASSIFIER_DIR)/$(1).log \
+	    || { echo "classifier-proof: $(1) failed without a counterexample"; exit 1; }
+endef
+
+classifier-proof: $(CLASSIFIER_DIR)/start_pairs.svh $(CLASSIFIER_DIR)/held_pairs.svh \
+  $(CLASSIFIER_DIR)/lane/rru_classifier_mutant.sv $(CLASSIFIER_DIR)/word/rru_classifier_mutant.sv $(CLASSIFIER_SOURCES)
+	$(call classifier_task,cover,the cases of the proof are reached from reset,PASS)
+	$(call classifier_task,proof,mutant 105 against the RTL by induction,PASS)
+	$(call classifier_task,strict,mutant 105 changes the entry while out_valid is low,FAIL)
+	$(call classifier_task,observe,the member 3 load without word 3 against the RTL by bounded search,FAIL)
+	@echo "classifier-proof: mutant 105 changes no output that the queue takes, and the observable mutant was caught"
