@@ -139,3 +139,14 @@ cause and the fix. Slack is setup slack at the SS corner unless a column says ot
      - 76,614 (flow)
      - 12,553
      - 008_clock_gating.rst
+   * - 009 mutant survivors, DRC draws on the release layout
+     - 566b512 (case), 3210396 (proof); layout of 9cfa0eb
+     - bench, gatesim, mutants PASS; DRC draws
+     - n/a (layout of 008)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 009_survivors_drc.rst
