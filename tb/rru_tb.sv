@@ -31,6 +31,7 @@ module rru_tb;
   real core_high_ns   = 0.470;
   real core_low_ns    = 0.471;
   real ring_period_ns = 5.0;
+  real ring_stretch_ns = 0.0;
 
   // pins
   logic         core_clk       = 1'b0;
@@ -221,9 +222,14 @@ module rru_tb;
     end
   end
 
+  // Take the stretch at the falling edge, half a cycle clear of the rising edge where the capture
+  // sweep sets it, and add it to the low phase that follows.
   initial begin
+    real low_ns;
     forever begin
-      #(ring_period_ns / 2.0) ring_clk = 1'b1;
+      low_ns = ring_period_ns / 2.0 + ring_stretch_ns;
+      ring_stretch_ns = 0.0;
+      #(low_ns) ring_clk = 1'b1;
       #(ring_period_ns / 2.0) ring_clk = 1'b0;
     end
   end
@@ -1484,6 +1490,15 @@ module rru_tb;
         if (++tries > 200) begin
           fail("capture sweep: no ring edge at the set phase");
           finish_bench();
+        end
+
+        // Stretch the coming low phase so that the edge after next falls mid-window. The phase
+        // drifts too slowly near a whole ratio of the clocks and never at an exact one.
+        if (phase_ns < COUNTS_PHASE_LOW_NS || phase_ns > COUNTS_PHASE_HIGH_NS) begin
+          phase_ns += ring_period_ns;
+          while (phase_ns >= core_period_ns) phase_ns -= core_period_ns;
+          ring_stretch_ns = (COUNTS_PHASE_LOW_NS + COUNTS_PHASE_HIGH_NS) / 2.0 - phase_ns;
+          if (ring_stretch_ns < 0.0) ring_stretch_ns += core_period_ns;
         end
       end
       frame = ring_frame(OP_READ, REG_COUNTS, 32'h0, 4'd0, spare_bits());
