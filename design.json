@@ -88,7 +88,7 @@
     "config": "flow/flow.mk",
     "sdc": [
       "constraints/rru_flow.sdc",
-      "constraints/rru_func.sdc"
+      "constraints/rru_func_1200.sdc"
     ]
   },
   "goal": {
