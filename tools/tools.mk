@@ -38,7 +38,7 @@ SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 # synthesis
 SYNTH_DIR ?= build/rru/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/rru.v
-SYNTH_SDC := constraints/rru_func.sdc
+SYNTH_SDC := constraints/rru_func_1200.sdc
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 
 # Stamp the inputs by content, so that a checkout or a touch alone does not rebuild.
