@@ -166,7 +166,7 @@ foreach name {
   }
   set leaf_net [$pin getNet]
   $pin disconnect
-  if {$::env(PORT_GATE_BUFFER) eq ""} {
+  if {$::env(PORT_GATE_BUFFER) eq "" || $name in $::env(PORT_GATES_UNBUFFERED)} {
     $pin connect $net
   } else {
     # take back part of the level through a small buffer of the gate's own
@@ -428,9 +428,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_timing $stage before_repair {slow fast}
 
-# Repair setup, then hold at both corners
+# Repair setup, then hold at both corners, the data inputs first on their own nets
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$::env(CTS_HOLD_REPAIR)} {
+  pad_port_inputs $::env(PORT_HOLD_PORTS) $::env(HOLD_MARGIN) $::env(PORT_HOLD_GUARD) $::env(PORT_HOLD_ROUNDS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $flow_dir/$stage/placement_faults.rpt} message]} {
   fail "the placement is not legal: $message"

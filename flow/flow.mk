@@ -8,6 +8,8 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR ?= build/rru
 export NETLIST ?= build/rru/synth/rru.v
 export SDC_FILE ?= constraints/rru_flow.sdc
+# the files that the flow's SDC reads
+SDC_DEPS ?= $(SDC_FILE) constraints/rru_func_1200.sdc constraints/rru_func_body.sdc
 export MACRO_MASTERS ?= fakeram_256x128 fakeram7_256x32 fakeram7_64x256
 export NUM_CORES ?= 8
 
@@ -48,9 +50,19 @@ export SRAM_CLOCK_LEVELS ?= 2
 # tree levels by which the gates of the input-port registers are moved up
 export PORT_GATE_LEVELS ?= 1
 
-# buffer between the moved gates and the tree, none if empty
+# buffer between the moved gates and the tree, none if empty, and the gates that go without it
 export PORT_GATE_BUFFER ?= BUFx12f_ASAP7_75t_L
+export PORT_GATES_UNBUFFERED ?= u_win_in.u_spare_gate.u_icg u_intake.u_slot0_gate.u_icg u_intake.u_slot1_gate.u_icg
+
+# Hold: repair after the tree as well as on the global routes (1) or on the routes alone (0).
+# The data inputs are padded on their own nets first, up to PORT_HOLD_ROUNDS buffers, as long as
+# their setup slack at SS stays above PORT_HOLD_GUARD (ps).
 export HOLD_MARGIN ?= 10
+export CTS_HOLD_REPAIR ?= 0
+export PORT_HOLD_PORTS ?= si_data* ref_tdata* ref_tuser* ref_tlast pix_tdata* pix_tuser* pix_tlast
+export PORT_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+export PORT_HOLD_GUARD ?= 60
+export PORT_HOLD_ROUNDS ?= 6
 
 # Routing
 export SIGNAL_LAYERS ?= M2-M7
@@ -123,13 +135,13 @@ layout-congestion: $(call stage_db,grt)
 layout-clean:
 	rm -rf $(foreach stage,$(LAYOUT_STAGES) eco,$(FLOW_DIR)/$(stage))
 
-$(call stage_db,floorplan): flow/floorplan.tcl flow/floorplan.py flow/setup.tcl $(NETLIST) $(SDC_FILE)
+$(call stage_db,floorplan): flow/floorplan.tcl flow/floorplan.py flow/setup.tcl $(NETLIST) $(SDC_DEPS)
 	mkdir -p $(FLOW_DIR)/floorplan
 	$(TIMED) $(FLOW_DIR)/floorplan/time.txt $(call PNR_RUN,flow/floorplan.tcl,$(FLOW_DIR)/floorplan/rru_floorplan.log)
 
 # Each later stage reads the database of the one before
 define layout_stage
-$(call stage_db,$(1)): $(call stage_db,$(2)) flow/$(1).tcl flow/setup.tcl $(SDC_FILE) $(3)
+$(call stage_db,$(1)): $(call stage_db,$(2)) flow/$(1).tcl flow/setup.tcl $(SDC_DEPS) $(3)
 	mkdir -p $(FLOW_DIR)/$(1)
 	$(TIMED) $(FLOW_DIR)/$(1)/time.txt $$(call PNR_RUN,flow/$(1).tcl,$(FLOW_DIR)/$(1)/$(call stage_name,$(1)).log)
 endef

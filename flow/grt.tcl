@@ -15,10 +15,15 @@ global_route -congestion_iterations 100 -congestion_report_file $flow_dir/$stage
 estimate_parasitics -global_routing
 report_timing $stage before_repair {slow fast}
 
-# Repair on the routes' parasitics and route the changed nets again
+# Repair on the routes' parasitics and route the changed nets again. Setup is
+# repaired only where it fails, since the repair otherwise resizes thousands
+# of cells for slack in hand, and that moved the input paths' hold.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+if {[worst_slack -max] < 0} {
+  repair_timing -setup
+}
+pad_port_inputs $::env(PORT_HOLD_PORTS) $::env(HOLD_MARGIN) $::env(PORT_HOLD_GUARD) $::env(PORT_HOLD_ROUNDS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/$stage/congestion_repaired.rpt

@@ -388,3 +388,60 @@ proc save_stage {stage} {
   write_db [stage_file $stage odb]
   write_def [stage_file $stage def]
 }
+
+# Pad the data inputs for hold on the port's own net, ahead of the point
+# where it meets the valid's logic. Left to the repair, the padding lands on
+# each register's D after the select, where it also delays the valid's
+# setup-critical path, and every register that a pin feeds takes a chain of
+# its own. A round adds one buffer to each pin whose paths miss the margin
+# at the fast corner and keep the guard at the slow corner. Valids, readies
+# and the test pins are left out, since they also feed clock gate enables.
+proc pad_port_inputs {patterns margin guard rounds} {
+  set cell $::env(PORT_HOLD_BUFFER)
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set padded 0
+    foreach port [get_ports -quiet $patterns -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $port]
+      if {$net eq ""} {
+        continue
+      }
+
+      # find the last net of the port's own chain, before it branches
+      set driver $port
+      while 1 {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] != 1} {
+          break
+        }
+        set load_cell [get_cells -of_objects [lindex $loads 0]]
+        if {![string match BUF* [get_property $load_cell ref_name]]} {
+          break
+        }
+        set driver [get_pins -of_objects $load_cell -filter "direction == output"]
+        set net [get_nets -of_objects $driver]
+      }
+      if {![llength $loads]} {
+        continue
+      }
+
+      set hold [find_timing_paths -through $driver -path_delay min -corner fast -group_path_count 1]
+      set setup [find_timing_paths -through $driver -path_delay max -corner slow -group_path_count 1]
+      if {![llength $hold] || ![llength $setup]} {
+        continue
+      }
+      if {[get_property [lindex $hold 0] slack] >= $margin || [get_property [lindex $setup 0] slack] < $guard} {
+        continue
+      }
+      insert_buffer -net [get_full_name $net] -buffer_cell $cell -buffer_name port_hold -net_name port_hold
+      incr padded
+    }
+    puts "pad_port_inputs: round [expr {$round + 1}], $padded pins padded"
+    if {!$padded} {
+      break
+    }
+    incr added $padded
+    estimate_parasitics -placement
+  }
+  puts "pad_port_inputs: $added buffers on the data inputs' own nets"
+}
