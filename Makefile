@@ -83,11 +83,21 @@ timed-reset-x timed-bench-check timed-mutant-proof timed-classifier-proof timed-
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 
+# The two grades sign off one after the other on the one layout, since two runs side by side at 4 jobs
+# each reached 46 GB on a 47 GB machine. Both run even when the first fails.
+SIGNOFF_GRADES ?= rru rru_1200
+SIGNOFF_TIMES := build/signoff/times.txt
+
 signoff: layout-final
-	@echo "signoff: the whole sign-off run on $(FLOW_DIR)/final, $(SIGNOFF_JOBS) jobs"
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/rru $(SIGNOFF_ARGS)
+	@echo "signoff: the whole sign-off run of $(SIGNOFF_GRADES) on $(FLOW_DIR)/final, $(SIGNOFF_JOBS) jobs, in turn"
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_TIMES)
+	@status=0; for grade in $(SIGNOFF_GRADES); do \
+	  python3 scripts/peak_memory.py --out $(SIGNOFF_TIMES) --label $$grade -- \
+	    signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$grade $(SIGNOFF_ARGS) || status=1; \
+	done; cat $(SIGNOFF_TIMES); exit $$status
 	$(MAKE) signoff-own
 
-signoff-own: reset-x layout-check layout-check-final layout-report hold-selects routed-cells release-equiv
+signoff-own: reset-x layout-check layout-check-final layout-report layout-report-1200 hold-selects routed-cells \
+  routed-hold-buffers release-equiv
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/final/rru.v
 	@echo "signoff-own: the project's own checks passed"

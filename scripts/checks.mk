@@ -4,11 +4,17 @@ REPORT_FLOW ?= build/rru
 REPORT_DIR ?= $(REPORT_FLOW)/report
 REPORT_THREADS ?= 4
 
-# SLVT share, core_clk insertion and skew, and regfile slack at SS and FF of the routed layout
+# SLVT share, core_clk insertion and skew, and regfile slack at SS and FF of the routed layout, at
+# each grade's period
 layout-report:
-	@echo "layout-report: routed layout of $(REPORT_FLOW) with its extracted parasitics"
+	@echo "layout-report: routed layout of $(REPORT_FLOW) with its extracted parasitics, 1.0625 GHz grade"
 	python3 scripts/layout_check.py --def $(REPORT_FLOW)/final/rru.def --spef $(REPORT_FLOW)/final/rru.spef \
-	  --out $(REPORT_DIR)/final --threads $(REPORT_THREADS)
+	  --sdc constraints/rru_func.sdc --out $(REPORT_DIR)/final --threads $(REPORT_THREADS)
+
+layout-report-1200:
+	@echo "layout-report-1200: routed layout of $(REPORT_FLOW) with its extracted parasitics, 1.2 GHz grade"
+	python3 scripts/layout_check.py --def $(REPORT_FLOW)/final/rru.def --spef $(REPORT_FLOW)/final/rru.spef \
+	  --sdc constraints/rru_func_1200.sdc --out $(REPORT_DIR)/final_1200 --threads $(REPORT_THREADS)
 
 # The same on the placed layout, with wires estimated and the clock tree still ideal
 layout-report-placed:
@@ -16,7 +22,7 @@ layout-report-placed:
 	python3 scripts/layout_check.py --def build/rru/place/rru_placed.def --out $(REPORT_DIR)/place \
 	  --threads $(REPORT_THREADS)
 
-.PHONY: layout-report layout-report-placed
+.PHONY: layout-report layout-report-1200 layout-report-placed
 
 # Release 1.2 goals the command does not measure: flops left with a hold
 # select at synthesis, and routed cells with fill and taps aside
@@ -31,5 +37,84 @@ routed-cells:
 	@echo "routed-cells: cells of $(FLOW_DIR)/final/rru.v, at most $(MAX_ROUTED_CELLS)"
 	python3 scripts/hold_selects.py $(FLOW_DIR)/final/rru.v --max-cells $(MAX_ROUTED_CELLS)
 
-.PHONY: hold-selects routed-cells
+# Hold buffers on the routed layout by class, at most release 1.1's 2,428 once the register copies
+# that lost their select in release 1.2 are set aside
+MAX_HOLD_BUFFERS ?= 2428
 
+routed-hold-buffers:
+	@echo "routed-hold-buffers: hold buffers of $(FLOW_DIR)/final/rru.def, at most $(MAX_HOLD_BUFFERS) apart from register copies"
+	python3 scripts/hold_buffers.py --def $(FLOW_DIR)/final/rru.def --by-register 20 --max $(MAX_HOLD_BUFFERS)
+
+.PHONY: hold-selects routed-cells routed-hold-buffers
+
+
+# Windows of the L that the sign-off's sampled DRC has drawn. DRC_DRAWS are
+# output folders of signoff runs with the drc check, all made on the layout
+# of DRC_DEF.
+DRC_DRAWS ?= $(wildcard build/signoff/rru build/signoff/drc_[0-9]*)
+DRC_DEF ?= $(FLOW_DIR)/final/rru.def
+DRC_COVER_DIR ?= build/signoff/drc_cover
+DRC_COVER_JOBS ?= 2
+DRC_COVER_ARGS = --def $(DRC_DEF) --lef $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+drc-cover:
+	@echo "drc-cover: $(words $(DRC_DRAWS)) draws on $(DRC_DEF)"
+	@mkdir -p $(DRC_COVER_DIR)
+	python3 scripts/drc_cover.py $(DRC_DRAWS) $(DRC_COVER_ARGS) --jobs $(DRC_COVER_JOBS) \
+	  --cache $(DRC_COVER_DIR)/cache --json $(DRC_COVER_DIR)/cover.json
+
+# Run the script on bad input $(2), which must fail with message $(3)
+define drc_cover_fails
+	@python3 scripts/drc_cover.py $(2) $(DRC_COVER_ARGS) > $(DRC_BAD_DIR)/$(1).log 2>&1; status=$$?; \
+	  tail -3 $(DRC_BAD_DIR)/$(1).log; \
+	  test $$status -ne 0 && grep -q "FAIL .*$(3)" $(DRC_BAD_DIR)/$(1).log \
+	  || { echo "drc-cover-bad: the $(1) case was not caught"; exit 1; }
+endef
+
+# Damaged copies of the first draw, with its windows linked: ten window
+# files removed, window 0 cut short, the report without its window count or
+# with another layout's DEF. No draw at all must fail too.
+DRC_BAD_DIR = $(DRC_COVER_DIR)/bad
+DRC_BAD_FROM = $(abspath $(firstword $(DRC_DRAWS)))
+
+drc-cover-bad:
+	@test -n "$(DRC_DRAWS)" || { echo "drc-cover-bad: no draw in DRC_DRAWS to copy"; exit 1; }
+	@echo "drc-cover-bad: damaged copies of $(firstword $(DRC_DRAWS)) must fail"
+	@rm -rf $(DRC_BAD_DIR)
+	@for case in removed truncated note layout; do \
+	  mkdir -p $(DRC_BAD_DIR)/$$case/drc; \
+	  cp $(DRC_BAD_FROM)/report.json $(DRC_BAD_DIR)/$$case/ || exit 1; \
+	  ln -s $(DRC_BAD_FROM)/drc/window* $(DRC_BAD_DIR)/$$case/drc/ || exit 1; \
+	done
+	@rm $(DRC_BAD_DIR)/removed/drc/window1[0-9].gds
+	@rm $(DRC_BAD_DIR)/truncated/drc/window0.gds
+	@head -c 4096 $(DRC_BAD_FROM)/drc/window0.gds > $(DRC_BAD_DIR)/truncated/drc/window0.gds
+	@sed -i 's/the deck ran on/the deck took/' $(DRC_BAD_DIR)/note/report.json
+	@sed -i -E 's/("[^"]*\.def": ")[0-9a-f]+/\10123/' $(DRC_BAD_DIR)/layout/report.json
+	@grep -q "the deck took" $(DRC_BAD_DIR)/note/report.json && grep -q '\.def": "0123"' $(DRC_BAD_DIR)/layout/report.json \
+	  || { echo "drc-cover-bad: the report could not be damaged"; exit 1; }
+	$(call drc_cover_fails,none,,no draw folder given)
+	$(call drc_cover_fails,removed,$(DRC_BAD_DIR)/removed,window files where its report counts)
+	$(call drc_cover_fails,truncated,$(DRC_BAD_DIR)/truncated,cannot read .*window0.gds)
+	$(call drc_cover_fails,note,$(DRC_BAD_DIR)/note,gives no count of the windows)
+	$(call drc_cover_fails,layout,$(DRC_BAD_DIR)/layout,drawn on another layout)
+	@echo "drc-cover-bad: every damaged copy failed as it must"
+
+# Further DRC draws of the current layout, one after another, each in its own
+# folder (make drc-seeds DRC_SEEDS="11 12 13" DRC_JOBS=3). A failed seed does
+# not stop the later ones, since each takes about 25 minutes.
+DRC_SEEDS ?=
+DRC_JOBS ?= 3
+
+drc-seeds:
+	@test -n "$(DRC_SEEDS)" || { echo "drc-seeds: give the seeds in DRC_SEEDS"; exit 1; }
+	@failed=""; \
+	  for seed in $(DRC_SEEDS); do \
+	    echo "drc-seeds: seed $$seed on $(FLOW_DIR)/final, $(DRC_JOBS) jobs, into build/signoff/drc_$$seed"; \
+	    signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_DIR) --only drc --seed $$seed -j $(DRC_JOBS) \
+	      --out build/signoff/drc_$$seed || failed="$$failed $$seed"; \
+	  done; \
+	  test -z "$$failed" || { echo "drc-seeds: FAIL seeds$$failed"; exit 1; }
+	@echo "drc-seeds: seeds $(DRC_SEEDS) passed"
+
+.PHONY: drc-cover drc-cover-bad drc-seeds

@@ -6,8 +6,10 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-# Timing repair names every hold buffer it inserts holdN and marks it SOURCE TIMING
+# Timing repair names every hold buffer it inserts holdN and marks it SOURCE TIMING. The flow's
+# padding of the data inputs ahead of the repair names its buffers port_holdN.
 HOLD_NAME = re.compile(r"hold\d+")
+PAD_NAME = re.compile(r"port_hold\d+")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 
 
@@ -39,6 +41,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--by-register", type=int, default=0, metavar="N",
                         help="also list the N registers and ports whose inputs took most buffers")
+    parser.add_argument("--max", type=int, metavar="N",
+                        help="fail if more than N hold buffers remain once the register copies are set aside")
     args = parser.parse_args()
 
     print("hold_buffers: reading %s" % args.def_file)
@@ -89,8 +93,10 @@ def main():
             net = input_net.get(driver)
         return None
 
-    hold = sorted(name for name in masters if HOLD_NAME.fullmatch(name))
-    strangers = [name for name in hold if name not in repaired or not masters[name].startswith(("BUF", "HB"))]
+    pads = {name for name in masters if PAD_NAME.fullmatch(name)}
+    hold = sorted(name for name in masters if HOLD_NAME.fullmatch(name)) + sorted(pads)
+    strangers = [name for name in hold if (name not in repaired and name not in pads)
+                 or not masters[name].startswith(("BUF", "HB"))]
     if strangers:
         sys.exit("hold_buffers: %d cells named as hold buffers are no buffers added by repair, such as %s %s"
                  % (len(strangers), strangers[0], masters[strangers[0]]))
@@ -104,7 +110,9 @@ def main():
     register_of = lambda cell: re.sub(r"(\\?\[\d+\\?\])*(\$_\w+)?$", "", cell)
     for name in hold:
         reached = ends(name)
-        if any(masters.get(load, "").startswith("fakeram") for load, _ in reached):
+        if name in pads:
+            kind = "input pad"
+        elif any(masters.get(load, "").startswith("fakeram") for load, _ in reached):
             kind = "SRAM input"
         elif reached and all(pin == "SI" and masters.get(load, "").startswith("SDF") for load, pin in reached):
             kind = "scan hop"
@@ -124,13 +132,21 @@ def main():
     cells = sum(1 for master in masters.values() if not master.startswith(("FILLER", "TAPCELL")))
     print("hold_buffers: %d hold buffers among %d cells (fillers and taps left out)" % (len(hold), cells))
     print("%-12s %7s %7s" % ("class", "buffers", "share"))
-    for kind in ("scan hop", "SRAM input", "register copy", "functional"):
+    for kind in ("input pad", "scan hop", "SRAM input", "register copy", "functional"):
         print("%-12s %7d %6.1f%%" % (kind, classes[kind], 100.0 * classes[kind] / len(hold)))
     print("masters: %s" % ", ".join("%s %d" % item for item in sorted(masters_used.items())))
     for (start, end), count in copies.most_common():
         print("register copy %5d  %s -> %s" % (count, start, end))
     for (kind, register), count in registers.most_common(args.by_register):
         print("%-12s %7.0f  %s" % (kind, count, register))
+
+    if args.max is not None:
+        counted = len(hold) - classes["register copy"]
+        verdict = "within" if counted <= args.max else "above"
+        print("hold_buffers: %d hold buffers apart from %d register copies, %s the limit of %d"
+              % (counted, classes["register copy"], verdict, args.max))
+        if counted > args.max:
+            sys.exit(1)
 
 
 if __name__ == "__main__":
