@@ -12,11 +12,22 @@ VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_LOG = $(VIEWS_DIR)/log
 VIEWS_MODES = func shift
 VIEWS_CORNERS = ss ff
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/,rru.gds rru.lef rru_pins.rst rru.v rru.spef \
-  $(foreach mode,$(VIEWS_MODES),rru_$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),rru_$(corner).lib))
+
+# Speed grades of the one layout, rru at 941 ps and rru_1200 at 833 ps. The
+# first keeps the names of the earlier releases' views, and the work files of
+# another grade carry its suffix.
+VIEWS_GRADES = rru rru_1200
+views_suffix = $(patsubst rru%,%,$(1))
+views_source = constraints/rru_$(2)$(call views_suffix,$(1)).sdc
+views_arcs = $(VIEWS_WORK)/arcs_$(2)$(call views_suffix,$(1))_$(3).txt
+
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,rru.gds rru.lef rru_pins.rst rru.v rru.spef) \
+  $(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(grade)_$(mode).sdc) \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(grade)_$(corner).lib))
 VIEWS_STAMP = $(VIEWS_WORK)/final.txt
-VIEWS_CHECKED = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/arcs_flat_$(corner).txt $(VIEWS_WORK)/arcs_model_$(corner).txt) \
-  $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/rru_$(mode)_source.txt $(VIEWS_WORK)/rru_$(mode)_written.txt)
+VIEWS_CHECKED = $(foreach grade,$(VIEWS_GRADES),\
+  $(foreach corner,$(VIEWS_CORNERS),$(call views_arcs,$(grade),flat,$(corner)) $(call views_arcs,$(grade),model,$(corner))) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/$(grade)_$(mode)_source.txt $(VIEWS_WORK)/$(grade)_$(mode)_written.txt))
 views_corner = $(if $(filter ss,$(1)),slow,fast)
 
 # Run one view script in the router with the settings in $(3) and its log in
@@ -40,7 +51,7 @@ $(VIEWS_STAMP): FORCE
 
 # Build every view from the final layout, then hold the views to the design
 views: $(VIEW_FILES) $(VIEWS_CHECKED)
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(VIEWS_FINAL)/rru.def \
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(VIEWS_FINAL)/rru.def --grades $(VIEWS_GRADES) \
 	  --layers $(VIEWS_OBS_LAYERS) --tolerance $(VIEWS_TOLERANCE) --doc doc/integration.rst
 
 # Put the pin map of the present layout into the integration guide
@@ -61,35 +72,48 @@ $(VIEWS_DIR)/rru.lef: $(VIEWS_STAMP) flow/views_lef.tcl flow/lef.py
 $(VIEWS_DIR)/rru_pins.rst: $(VIEWS_DIR)/rru.lef
 	python3 flow/lef.py pins --lef $< --def $(VIEWS_FINAL)/rru.def --out $@
 
-# Constraints of each mode, and the worst endpoints that they give
-$(VIEWS_DIR)/rru_%.sdc $(VIEWS_WORK)/rru_%_source.txt: constraints/rru_%.sdc $(VIEWS_STAMP) flow/views_sdc.tcl
-	$(call views_run,flow/views_sdc.tcl,rru_$*_sdc,\
-	  SDC_FILE=$< VIEWS_SDC_OUT=$(VIEWS_DIR)/rru_$*.sdc VIEWS_FIGURES=$(VIEWS_WORK)/rru_$*_source.txt)
+# Constraints of each grade and mode, and the worst endpoints that they give.
+# The grade's file is read where it stands, since it sources the mode's
+# body from its own folder.
+define views_mode_rules
+$(VIEWS_DIR)/$(1)_$(2).sdc $(VIEWS_WORK)/$(1)_$(2)_source.txt &: $(call views_source,$(1),$(2)) \
+  constraints/rru_$(2)_body.sdc $(VIEWS_STAMP) flow/views_sdc.tcl
+	$$(call views_run,flow/views_sdc.tcl,$(1)_$(2)_sdc,\
+	  SDC_FILE=$(call views_source,$(1),$(2)) VIEWS_SDC_OUT=$(VIEWS_DIR)/$(1)_$(2).sdc \
+	  VIEWS_FIGURES=$(VIEWS_WORK)/$(1)_$(2)_source.txt)
 
-# The same endpoints from the written constraints
-$(VIEWS_WORK)/rru_%_written.txt: $(VIEWS_DIR)/rru_%.sdc $(VIEWS_STAMP) flow/views_sdc.tcl
-	$(call views_run,flow/views_sdc.tcl,rru_$*_written,SDC_FILE=$< VIEWS_FIGURES=$@)
+$(VIEWS_WORK)/$(1)_$(2)_written.txt: $(VIEWS_DIR)/$(1)_$(2).sdc $(VIEWS_STAMP) flow/views_sdc.tcl
+	$$(call views_run,flow/views_sdc.tcl,$(1)_$(2)_written,SDC_FILE=$$< VIEWS_FIGURES=$$@)
+endef
 
-# Timing model of each corner, in a session of its own
-$(VIEWS_DIR)/rru_%.lib: $(VIEWS_DIR)/rru_func.sdc $(VIEWS_STAMP) flow/views_model.tcl flow/views_setup.tcl
-	$(call views_run,flow/views_model.tcl,rru_$*_model,\
-	  VIEWS_CORNER=$(call views_corner,$*) VIEWS_SDC=$< VIEWS_LIB=$@ VIEWS_WORK=$(VIEWS_WORK))
+# Timing model of each grade and corner, in a session of its own, and the
+# arcs of chosen ports timed on the routed block and on a wrapper of the model
+define views_corner_rules
+$(VIEWS_DIR)/$(1)_$(2).lib: $(VIEWS_DIR)/$(1)_func.sdc $(VIEWS_STAMP) flow/views_model.tcl flow/views_setup.tcl
+	$$(call views_run,flow/views_model.tcl,$(1)_$(2)_model,\
+	  VIEWS_CORNER=$(call views_corner,$(2)) VIEWS_SDC=$$< VIEWS_LIB=$$@ VIEWS_WORK=$(VIEWS_WORK))
 
-# Arcs of chosen ports, timed on the routed block and on a wrapper of each model
-$(VIEWS_WORK)/arcs_flat_%.txt: $(VIEWS_DIR)/rru_func.sdc $(VIEWS_STAMP) flow/views_arcs.tcl flow/views_setup.tcl
-	$(call views_run,flow/views_arcs.tcl,arcs_flat_$*,\
-	  VIEWS_CORNER=$(call views_corner,$*) VIEWS_SIDE=flat VIEWS_SDC=$< VIEWS_ARCS=$@ VIEWS_WORK=$(VIEWS_WORK))
+$(call views_arcs,$(1),flat,$(2)): $(VIEWS_DIR)/$(1)_func.sdc $(VIEWS_STAMP) flow/views_arcs.tcl flow/views_setup.tcl
+	$$(call views_run,flow/views_arcs.tcl,$$(basename $$(@F)),\
+	  VIEWS_CORNER=$(call views_corner,$(2)) VIEWS_SIDE=flat VIEWS_SDC=$$< VIEWS_ARCS=$$@ VIEWS_WORK=$(VIEWS_WORK))
 
-$(VIEWS_WORK)/arcs_model_%.txt: $(VIEWS_DIR)/rru_%.lib $(VIEWS_DIR)/rru_func.sdc $(VIEWS_DIR)/rru.v \
+$(call views_arcs,$(1),model,$(2)): $(VIEWS_DIR)/$(1)_$(2).lib $(VIEWS_DIR)/$(1)_func.sdc $(VIEWS_DIR)/rru.v \
   flow/views_arcs.tcl flow/views_setup.tcl
-	$(call views_run,flow/views_arcs.tcl,arcs_model_$*,\
-	  VIEWS_CORNER=$(call views_corner,$*) VIEWS_SIDE=model VIEWS_SDC=$(VIEWS_DIR)/rru_func.sdc VIEWS_LIB=$< \
-	  VIEWS_NETLIST=$(VIEWS_DIR)/rru.v VIEWS_ARCS=$@ VIEWS_WORK=$(VIEWS_WORK))
+	$$(call views_run,flow/views_arcs.tcl,$$(basename $$(@F)),\
+	  VIEWS_CORNER=$(call views_corner,$(2)) VIEWS_SIDE=model VIEWS_SDC=$(VIEWS_DIR)/$(1)_func.sdc VIEWS_LIB=$$< \
+	  VIEWS_NETLIST=$(VIEWS_DIR)/rru.v VIEWS_ARCS=$$@ VIEWS_WORK=$(VIEWS_WORK))
+endef
+
+$(foreach grade,$(VIEWS_GRADES),\
+  $(foreach mode,$(VIEWS_MODES),$(eval $(call views_mode_rules,$(grade),$(mode)))) \
+  $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner_rules,$(grade),$(corner)))))
 
 # Compare the views with an earlier release's, built in a clone of its own
 # commit: the LEF must equal theirs apart from its first line, which names
 # its sources, and the model arcs that moved by more than 5 ps are listed.
-# LEF_VIEWS is 1.0's views folder, ARC_VIEWS the previous release's.
+# LEF_VIEWS is 1.0's views folder, ARC_VIEWS the previous release's. Releases
+# before 1.3 have the 1.0625 GHz grade alone, so every grade's arcs are held
+# to those, which the period does not enter.
 .PHONY: views-compare
 views-compare: views
 	@test -n "$(LEF_VIEWS)" -a -n "$(ARC_VIEWS)" || { echo "views-compare: give LEF_VIEWS and ARC_VIEWS"; exit 1; }
@@ -98,5 +122,8 @@ views-compare: views
 	@cmp -s $(VIEWS_WORK)/lef_before.txt $(VIEWS_WORK)/lef_now.txt \
 	  || { echo "views-compare: the LEF differs from $(LEF_VIEWS)/rru.lef"; exit 1; }
 	@echo "views-compare: the LEF equals $(LEF_VIEWS)/rru.lef apart from its first line"
-	python3 scripts/eco_arcs.py --threshold 5 $(addprefix --before ,$(foreach corner,ss ff,$(ARC_VIEWS)/work/arcs_model_$(corner).txt)) \
-	  $(addprefix --after ,$(foreach corner,ss ff,$(VIEWS_WORK)/arcs_model_$(corner).txt)) | tee $(VIEWS_WORK)/arcs_moved.txt
+	$(foreach grade,$(VIEWS_GRADES),set -o pipefail; \
+	  python3 scripts/eco_arcs.py --threshold 5 \
+	    $(addprefix --before ,$(foreach corner,$(VIEWS_CORNERS),$(ARC_VIEWS)/work/arcs_model_$(corner).txt)) \
+	    $(addprefix --after ,$(foreach corner,$(VIEWS_CORNERS),$(call views_arcs,$(grade),model,$(corner)))) \
+	  | tee $(VIEWS_WORK)/arcs_moved$(call views_suffix,$(grade)).txt || exit 1;)

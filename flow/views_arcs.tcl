@@ -19,7 +19,7 @@ set ports {
 }
 
 proc progress {text} {
-  puts "views_arcs $::side $::tag: $text"
+  puts "views_arcs [file tail $::env(VIEWS_SDC)] $::side $::tag: $text"
   flush stdout
 }
 
@@ -55,7 +55,7 @@ if {$side eq "flat"} {
   read_spef [stage_file final spef]
   set patterns {^set_driving_cell ^set_input_delay ^set_output_delay}
 } else {
-  set wrapper $work/rru_wrapper.v
+  set wrapper [file rootname $::env(VIEWS_ARCS)]_wrapper.v
   progress "wrapper with [write_wrapper $::env(VIEWS_NETLIST) $wrapper] ports"
   read_liberty $::env(VIEWS_LIB)
   read_verilog $wrapper
@@ -66,7 +66,7 @@ if {$side eq "flat"} {
 }
 
 # Read the mode's constraints without port budgets and drivers
-set sdc $work/rru_func_${side}_$tag.sdc
+set sdc $work/[file rootname [file tail $::env(VIEWS_SDC)]]_${side}_$tag.sdc
 copy_constraints $::env(VIEWS_SDC) $sdc $patterns
 set ::env(SDC_FILE) $sdc
 read_constraints

@@ -14,11 +14,13 @@ read_spef [stage_file final spef]
 
 # Drop the driving cells, since the model writer counts the clock port's
 # driver into every arc
-set sdc $::env(VIEWS_WORK)/rru_func_$tag.sdc
+set sdc $::env(VIEWS_WORK)/[file rootname [file tail $::env(VIEWS_SDC)]]_$tag.sdc
 copy_constraints $::env(VIEWS_SDC) $sdc {^set_driving_cell}
 set ::env(SDC_FILE) $sdc
 read_constraints
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name rru_$tag -cell_name rru $::env(VIEWS_LIB)
+# Name the library after the file (rru_ss, rru_1200_ff). Every grade keeps
+# the cell rru, which the netlist's module is.
+write_timing_model -library_name [file rootname [file tail $::env(VIEWS_LIB)]] -cell_name rru $::env(VIEWS_LIB)
 puts "views: wrote $::env(VIEWS_LIB)"

@@ -205,19 +205,42 @@ def clock_tree_paths(path):
     return found
 
 
-def check_arcs(args, rows):
+def suffix(grade):
+    """Suffix of a grade's work files: none for rru, _1200 for rru_1200."""
+    return grade[len("rru"):]
+
+
+def library_names(path):
+    """Library and cell names of a model."""
+    text = open(path).read()
+    library = re.search(r'^\s*library\s*\(\s*"?([^")\s]+)', text, re.MULTILINE)
+    cells = re.findall(r'^\s*cell\s*\(\s*"?([^")\s]+)', text, re.MULTILINE)
+    return (library.group(1) if library else "none"), cells
+
+
+def check_models(args, rows, grade):
+    for corner in CORNERS:
+        name = f"{grade}_{corner}"
+        library, cells = library_names(os.path.join(args.views, f"{name}.lib"))
+        found = f"library {library}, cell {' '.join(cells) or 'none'}"
+        rows.append(("lib", f"{name}.lib names", f"library {name}, cell rru", found,
+                     library == name and cells == ["rru"]))
+
+
+def check_arcs(args, rows, grade):
     table = {}
     insertion = []
     for corner in CORNERS:
-        flat, clocks = read_arcs(os.path.join(args.views, "work", f"arcs_flat_{corner}.txt"))
-        model, _ = read_arcs(os.path.join(args.views, "work", f"arcs_model_{corner}.txt"))
+        flat, clocks = read_arcs(os.path.join(args.views, "work", f"arcs_flat{suffix(grade)}_{corner}.txt"))
+        model, _ = read_arcs(os.path.join(args.views, "work", f"arcs_model{suffix(grade)}_{corner}.txt"))
         for key in sorted(set(flat) | set(model)):
             table.setdefault(key, {})[corner] = (flat.get(key), model.get(key))
-        trees = clock_tree_paths(os.path.join(args.views, f"rru_{corner}.lib"))
+        trees = clock_tree_paths(os.path.join(args.views, f"{grade}_{corner}.lib"))
         for clock, figures in clocks.items():
             insertion.append((corner, clock, figures, trees.get((clock, "min")), trees.get((clock, "max"))))
 
-    print("\nClock arrival at the registers on the routed block without derates, and the models' clock tree paths (ps)\n")
+    print(f"\n{grade}: clock arrival at the registers on the routed block without derates, "
+          "and the models' clock tree paths (ps)\n")
     header = (f"{'corner':6} {'clock':9} {'registers':>9} {'earliest':>9} {'mean':>9} {'latest':>9} "
               f"{'reference':>9} {'model min':>10} {'model max':>10}  result")
     print(header)
@@ -227,14 +250,16 @@ def check_arcs(args, rows):
         print(f"{corner:6} {clock:9} {int(figures['registers']):9} {figures['earliest']:9.1f} {figures['mean']:9.1f} "
               f"{figures['latest']:9.1f} {figures['reference']:9.1f} {low if low is not None else float('nan'):10.1f} "
               f"{high if high is not None else float('nan'):10.1f}  {'ok' if good else 'FAIL'}")
-        rows.append(("lib", f"{corner} {clock} clock tree path", f"latest {figures['latest']:.1f}",
+        rows.append(("lib", f"{grade} {corner} {clock} clock tree path", f"latest {figures['latest']:.1f}",
                      "none" if high is None else f"{high:.1f}", good))
 
-    print(f"\nArcs of the models against the routed block (ps, model less flat, tolerance {args.tolerance:g} ps)\n")
+    print(f"\n{grade}: arcs of the models against the routed block (ps, model less flat, "
+          f"tolerance {args.tolerance:g} ps)\n")
     header = f"{'port':18} {'arc':24}" + "".join(f" {corner + ' flat':>9} {corner + ' model':>9} {'diff':>6}"
                                                   for corner in CORNERS) + "  result"
     print(header)
     print("-" * len(header))
+    largest = {}
     for (port, arc), corners in sorted(table.items()):
         line = f"{port:18} {arc:24}"
         good = True
@@ -247,8 +272,18 @@ def check_arcs(args, rows):
             diff = model - flat
             good &= abs(diff) <= args.tolerance
             line += f" {flat:9.2f} {model:9.2f} {diff:+6.2f}"
+            if corner not in largest or abs(diff) > abs(largest[corner][0]):
+                largest[corner] = (diff, port, arc)
         print(line + ("  ok" if good else "  FAIL"))
-        rows.append(("arcs", f"{port} {arc}", "within tolerance", "yes" if good else "no", good))
+        rows.append(("arcs", f"{grade} {port} {arc}", "within tolerance", "yes" if good else "no", good))
+    print()
+    for corner in CORNERS:
+        arcs = sum(1 for corners in table.values() if corner in corners)
+        if corner in largest:
+            diff, port, arc = largest[corner]
+            print(f"check_views: {grade} {corner}: {arcs} arcs, largest difference {diff:+.2f} ps ({port} {arc})")
+        else:
+            print(f"check_views: {grade} {corner}: no arc timed on both sides")
     print()
 
 
@@ -258,16 +293,17 @@ def read_endpoints(path):
     return {tuple(line.split()[:3]): float(line.split()[3]) for line in open(path) if line.strip()}
 
 
-def check_constraints(args, rows):
+def check_constraints(args, rows, grade):
     for mode in MODES:
-        sdc = os.path.join(args.views, f"rru_{mode}.sdc")
-        reads = [line.strip() for line in open(sdc) if re.match(r"\s*(source|read_sdc)\b|.*at_mean_arrival", line)]
-        rows.append(("sdc", f"{mode} reads no other file", "none", reads[0] if reads else "none", not reads))
-        source = read_endpoints(os.path.join(args.views, "work", f"rru_{mode}_source.txt"))
-        written = read_endpoints(os.path.join(args.views, "work", f"rru_{mode}_written.txt"))
+        name = f"{grade}_{mode}"
+        reads = [line.strip() for line in open(os.path.join(args.views, f"{name}.sdc"))
+                 if re.match(r"\s*(source|read_sdc)\b|.*at_mean_arrival", line)]
+        rows.append(("sdc", f"{name} reads no other file", "none", reads[0] if reads else "none", not reads))
+        source = read_endpoints(os.path.join(args.views, "work", f"{name}_source.txt"))
+        written = read_endpoints(os.path.join(args.views, "work", f"{name}_written.txt"))
         differ = [key for key in set(source) | set(written)
                   if key not in source or key not in written or abs(source[key] - written[key]) > 0.01]
-        rows.append(("sdc", f"{mode} endpoints as the mode's own", f"{len(source)} endpoints",
+        rows.append(("sdc", f"{name} endpoints as the mode's own", f"{len(source)} endpoints",
                      f"{len(differ)} differ", bool(source) and not differ))
 
 
@@ -297,6 +333,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the block")
+    parser.add_argument("--grades", nargs="+", required=True, help="speed grades, each with its own models and SDC")
     parser.add_argument("--layers", nargs="+", required=True, help="layers that must be obstructed over the L")
     parser.add_argument("--tolerance", type=float, default=2.0, help="largest arc difference, ps")
     parser.add_argument("--doc", help="guide whose pin map must equal the views' one")
@@ -306,18 +343,20 @@ def main():
     print(f"check_views: {args.views} against {args.def_file}", flush=True)
     check_copies(args, rows)
     check_lef(args, rows)
-    check_constraints(args, rows)
     if args.doc:
         check_doc(args, rows)
-    check_arcs(args, rows)
+    for grade in args.grades:
+        check_constraints(args, rows, grade)
+        check_models(args, rows, grade)
+        check_arcs(args, rows, grade)
 
     failed = [row for row in rows if not row[4]]
     shown = [row for row in rows if row[0] != "arcs" or not row[4]]
-    header = f"{'view':5} {'item':36} {'design':>36} {'view':>36}  result"
+    header = f"{'view':5} {'item':44} {'design':>36} {'view':>36}  result"
     print(header)
     print("-" * len(header))
     for kind, item, expected, found, good in shown:
-        print(f"{kind:5} {item[:36]:36} {expected[:36]:>36} {found[:36]:>36}  {'ok' if good else 'FAIL'}")
+        print(f"{kind:5} {item[:44]:44} {expected[:36]:>36} {found[:36]:>36}  {'ok' if good else 'FAIL'}")
     print(f"check_views: {len(rows) - len(failed)} passed, {len(failed)} failed")
     sys.exit(1 if failed else 0)
 
