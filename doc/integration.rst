@@ -2,12 +2,72 @@ Cornwallite-RRU integration guide
 =================================
 
 ``rru`` is one flat ASAP7 block of 81,163 placed cells and seven SRAMs. ``core_clk`` runs it at
-941 ps, and the slower ``ring_clk`` runs the side of the register ring. Its outline is an L, and the
-notch at the north-east corner is left to the reference cache's SRAM column. This guide is for you
-as the integrator of the chip. It describes the views that you receive and what the top must give
+941 ps in the 1.0625 GHz chip and at 833 ps in the 1.2 GHz chip, and the slower ``ring_clk`` runs
+the side of the register ring. Its outline is an L, and the notch at the north-east corner is left
+to the reference cache's SRAM column. This guide is for you as the integrator of the chip. It describes the views that you receive and what the top must give
 the block. Figures come from the whole sign-off run of the release layout (run 006, commit
 08d572b), except where a command is named beside them. Those were measured on the release layout
 with that command.
+
+Release 1.3
+-----------
+
+Release 1.3 signs off one layout as two speed grades for two chips. The 1.0625 GHz grade
+(``rru``) runs ``core_clk`` at 941 ps, as the earlier releases do, and the 1.2 GHz grade
+(``rru_1200``) runs it at 833 ps. The block is synthesized and laid out against the 1.2 GHz
+grade's functional constraints, and the one layout is then timed at both grades. The RTL is that
+of release 1.2.
+
+Both chips take the same ``rru.gds``, ``rru.lef``, ``rru.v`` and ``rru.spef``. The timing models
+and the constraints belong to one grade each, and ``make views`` writes both sets into the views
+folder:
+
+=====================  ===================================  ============================================
+View                   1.0625 GHz chip                      1.2 GHz chip
+=====================  ===================================  ============================================
+timing models          ``rru_ss.lib``, ``rru_ff.lib``       ``rru_1200_ss.lib``, ``rru_1200_ff.lib``
+Liberty libraries      ``rru_ss``, ``rru_ff``               ``rru_1200_ss``, ``rru_1200_ff``
+functional mode        ``rru_func.sdc``                     ``rru_1200_func.sdc``
+scan shift mode        ``rru_shift.sdc``                    ``rru_1200_shift.sdc``
+=====================  ===================================  ============================================
+
+Every model describes the cell ``rru``, which is the netlist's module, so read the two models of
+your own chip's grade and no others. A model's arcs count from the clock pin and do not depend on
+the period, so the two grades' models carry the same arcs (see Building the views for the test on
+the release 1.2 layout). The grades differ in their constraints, which set the period, the port
+budgets and the bound on the crossings and the reset pins. Time the 1.2 GHz chip with
+``rru_1200_func.sdc`` and ``rru_1200_shift.sdc``, never with the 1.0625 GHz files, which time it
+at 941 ps.
+
+Nothing changes at the pins. The layout is placed and routed from the floorplan and the pin
+placement of releases 1.0 to 1.2, so the outline, the pins, their layers and order and the supply
+grid stay as they are, and the pin map of this guide holds for both chips. The LEF must equal
+release 1.0's apart from its first line, which names its sources, and ``make views-compare``
+fails where it does not (see Building the views).
+
+The budgets of each grade count from the mean clock arrival at the registers, as in section Port
+budgets. The 1.2 GHz grade gives every core-clock port the share of the period that it has at
+1.0625 GHz, since the neighbours are closed at the same clock.
+
+=====================  ==========  ==========  ==========  ==========
+Interface              1.0625 GHz              1.2 GHz
+---------------------  ----------------------  ----------------------
+\                      Input       Output      Input       Output
+=====================  ==========  ==========  ==========  ==========
+side information       420 ps      420 ps      372 ps      372 ps
+current pixels         470 ps      420 ps      416 ps      372 ps
+reference windows      330 ps      420 ps      292 ps      372 ps
+fetch requests         420 ps      420 ps      372 ps      372 ps
+decisions              420 ps      420 ps      372 ps      372 ps
+scan, core chains      420 ps      420 ps      372 ps      372 ps
+register ring          2.0 ns      2.0 ns      2.0 ns      2.0 ns
+=====================  ==========  ==========  ==========  ==========
+
+The ring ports count from ``ring_clk`` at 5.0 ns in both grades. The uncertainty (28 ps for setup
+and 8 ps for hold) and the minimum budgets of 0 are the same. The reset pins and the paths between
+the two clocks are held to one core period, 941 ps in the 1.0625 GHz grade and 833 ps in the
+1.2 GHz grade. In the shift mode both grades run both clocks at 10 ns with 2.0 ns at every port,
+and keep their own bound of one core period on the crossings and the reset pins.
 
 Release 1.2
 -----------
@@ -91,7 +151,9 @@ Views
 -----
 
 ``make views`` writes the views into ``build/rru/views`` from the final layout (see Building the
-views). The sizes are those of the release layout.
+views). The sizes are those of the release layout. The table gives the 1.0625 GHz grade's models and
+constraints. Those of the 1.2 GHz grade stand beside them with the prefix ``rru_1200`` (see Release
+1.3).
 
 ================================  ========================================================  =======
 File                              Contents                                                  Size
@@ -402,7 +464,8 @@ within 1.3 ps of the mean at both corners (measured by ``make views``):
 ``u_ring_node.stage_data[9][2]$_DFF_P_`` for ``ring_clk``. The port registers sit within 9.9 ps
 of the mean (run 006, sign-off clocks), against the specification's 47 ps.
 
-The budgets of the functional mode are these. An input's budget is its latest arrival after the
+The budgets of the 1.0625 GHz grade's functional mode are these (section Release 1.3 gives the
+1.2 GHz grade's). An input's budget is its latest arrival after the
 mean clock arrival. An output's budget is the time that the outside needs before the next edge.
 
 =====================  ======================================  ==============================  ======  =======
@@ -512,14 +575,16 @@ the check.
 =================  ======================================================================
 Target             Result
 =================  ======================================================================
-``views``          the views in ``build/rru/views``, then the check of the views
+``views``          the views of both grades in ``build/rru/views``, then their check
 ``views-doc``      the pin map of the present layout in this guide
+``views-compare``  the views, then the LEF held to release 1.0's and the arcs that moved
 =================  ======================================================================
 
 You can set ``FLOW_DIR`` (default ``build/rru``), ``VIEWS_DIR`` (default ``FLOW_DIR/views``),
 ``VIEWS_THREADS`` (default 4) and ``VIEWS_TOLERANCE`` (default 2 ps) on the command line. Each router
 session writes its log to ``VIEWS_DIR/log``, and the intermediate files go to ``VIEWS_DIR/work``.
-A run from no views took 1 min 26 s on the release layout, beside other runs.
+A run from no views of both grades took 51 s with ``make -j 2 views`` and 1 min 20 s without
+``-j``, on the release 1.2 layout of run 008 beside other runs.
 
 The LEF is the router's own abstract, written with every layer in use closed over the box, whose
 obstructions ``flow/lef.py`` replaces by the L. The pins are taken from the abstract unchanged. Each
@@ -532,11 +597,15 @@ written back with every budget resolved, so that they read no other file.
 * a LEF whose class or size differs from the layout, whose ``OVERLAP`` or M1 to M8 obstructions do
   not cover exactly the L, that obstructs the notch or any other layer, or whose pins differ from
   the DEF in name, direction, layer or rectangle
-* constraints that read another file, or whose worst endpoints (20 of each path group, setup and
-  hold, at each corner) differ by more than 0.01 ps from those of the mode's own constraints
+* constraints of either grade that read another file, or whose worst endpoints (20 of each path
+  group, setup and hold, at each corner) differ by more than 0.01 ps from those of the grade's
+  own constraints of the mode
+* a model of either grade whose library is not named after its file (``rru_1200_ss`` for
+  ``rru_1200_ss.lib``) or that describes a cell other than ``rru``
 * a model whose setup, hold or clock-to-output arc, for a rising or a falling edge at one of 36
-  ports of every interface, differs from the routed block's by more than the tolerance, or whose
-  clock tree path differs from the latest register's arrival
+  ports of every interface, differs from the routed block's timed with the same grade's
+  constraints by more than the tolerance, or whose clock tree path differs from the latest
+  register's arrival
 * a pin map in this guide that differs from the layout
 
 On a copy of the release views with ``dec_valid`` moved 1 um along its edge in the LEF and a
@@ -559,6 +628,38 @@ Of the 144 arcs at each corner, the largest difference on the release layout is 
 (``dec_valid``, rising clock-to-output at SS). The tolerance of 2 ps lies well below the errors
 that the usual traps give, such as the 17.4 ps that the constraints' driving cell on the clock port
 adds to the clock arrival here.
+
+The views of both grades were built and checked on the release 1.2 layout of run 008, and all 324
+items passed. The largest arc difference was 0.46 ps at SS (``req_valid``, rising clock-to-output)
+and 0.34 ps at FF (``scan_out[0]``, falling clock-to-output) in each grade. The two grades' arcs
+were equal, and their models differed only in the library names and in the rounding of one FF
+value. The 1.0625 GHz grade's constraints and models equalled those that the single-grade scripts
+and constraints of release 1.2 had written from the same layout database, apart from their first
+lines.
+
+Damaged 1.2 GHz views were then made from a copy of those. The late rising clock-to-output table of
+``req_valid`` in ``rru_1200_ss.lib`` was moved 10 ps later, ``rru_1200_ff.lib`` was given the
+library name ``rru_ff``, and ``core_clk`` in ``rru_1200_shift.sdc`` was set to 9 ns. ``make views``
+on the copy timed the two models and the shift constraints again and failed on exactly those three
+items (321 passed, 3 failed):
+
+======================================  ===========================  =============================
+Item                                    Expected                     Found
+======================================  ===========================  =============================
+``rru_1200_shift`` endpoints            as the source, 208           40 differ
+``rru_1200_ff.lib`` names               library ``rru_1200_ff``      library ``rru_ff``
+``req_valid`` max rise at SS            within 2 ps of 497.98 ps     508.94 ps (+10.96 ps)
+======================================  ===========================  =============================
+
+The table moved by 10 ps and the arc by 10.5 ps, since the model is timed with the 5% late
+derate.
+
+``make views-compare`` builds and checks the views first. It then compares them with an earlier
+release's views, which you name with ``LEF_VIEWS`` (release 1.0's folder) and ``ARC_VIEWS`` (the
+previous release's). It fails when the LEF differs from release 1.0's in any line but the first,
+and it lists every model arc that moved by more than 5 ps, for each grade against the previous
+release's 1.0625 GHz models. The lists go to ``VIEWS_DIR/work/arcs_moved.txt`` and
+``arcs_moved_1200.txt``.
 
 Estimates and open items
 ------------------------
