@@ -96,6 +96,40 @@ foreach {delay name} {max setup min hold} {
   progress [format "regfile %s slack %.1f ps, to %s" $name $slack [get_full_name [get_property $path endpoint]]]
 }
 
+# count the failing setup endpoints by unit, worst first
+proc endpoint_unit {name} {
+  if {[regexp {^(u_search\.(g_lane\[\d+\]\.u_lane|u_interp|u_regfile))\.} $name match unit]} {
+    return $unit
+  }
+  if {[regexp {^(u_\w+)\.} $name match unit]} {
+    return $unit
+  }
+  return port
+}
+
+set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+set units {}
+set total 0.0
+foreach path $failing {
+  set slack [get_property $path slack]
+  set total [expr {$total + $slack}]
+  set unit [endpoint_unit [get_full_name [get_property $path endpoint]]]
+  if {![dict exists $units $unit]} {
+    dict set units $unit [list 0 $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  dict set units $unit [lreplace [dict get $units $unit] 0 0 [expr {[lindex [dict get $units $unit] 0] + 1}]]
+}
+figure failing_setup_endpoints [llength $failing]
+figure failing_setup_tns_ps [format %.1f $total]
+set ends [open [file rootname $figures_file]_failing.txt w]
+dict for {unit entry} $units {
+  lassign $entry count worst start end
+  puts $ends [format "%-28s %5d %8.1f ps  %s -> %s" $unit $count $worst $start $end]
+}
+close $ends
+progress [format "%d failing setup endpoints, total %.1f ps, by unit in %s" [llength $failing] $total \
+  [file rootname $figures_file]_failing.txt]
+
 # insertion delay and skew of core_clk at the registers, derates off, SRAMs aside
 # The derates part early from late arrivals by 10% of the tree, which the timing budget carries apart from skew.
 if {$tree} {
