@@ -23,6 +23,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -max_skew $::env(CTS_MAX_SKEW) -balance_levels
 set_propagated_clock [all_clocks]
 
+
 # Whether a clock net reaches the port through tree buffers alone, that
 # is, whether no clock gate stands between
 proc ungated {net port} {
@@ -135,22 +136,7 @@ detailed_placement
 # which cost it two or three hold buffers a bit. One level up with no buffer
 # clocked the heads 28 ps ahead of the mean and widened the skew at SS to
 # 47 ps; with the buffer they lie within 12 ps of the mean.
-proc tree_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      if {[string match BUF* [[$driver getMaster] getName]]} {
-        return $driver
-      }
-    }
-  }
-  return NULL
-}
-
-foreach name {
-  u_win_in.u_head_gate.u_icg u_win_in.u_spare_gate.u_icg u_pix_in.u_head_gate.u_icg u_pix_in.u_spare_gate.u_icg
-  u_intake.u_slot0_gate.u_icg u_intake.u_slot1_gate.u_icg
-} {
+foreach name $::env(PORT_GATES) {
   set gate [$block findInst $name]
   if {$gate eq "NULL"} {
     fail "no clock gate $name"

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set stage fill
 set ::clock_tree_built 1
-load_stage drt {slow fast}
+load_stage hold {slow fast}
 
 # Fill every gap in the rows with plain fillers. Decap cells are left out,
 # because placed among the routed wires they can break the M1 spacing.

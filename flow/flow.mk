@@ -52,7 +52,18 @@ export PORT_GATE_LEVELS ?= 1
 
 # buffer between the moved gates and the tree, none if empty, and the gates that go without it
 export PORT_GATE_BUFFER ?= BUFx12f_ASAP7_75t_L
-export PORT_GATES_UNBUFFERED ?= u_win_in.u_spare_gate.u_icg u_intake.u_slot0_gate.u_icg u_intake.u_slot1_gate.u_icg
+export PORT_GATES_UNBUFFERED ?= u_intake.u_slot0_gate.u_icg u_intake.u_slot1_gate.u_icg
+
+# the gates of the input-port registers
+export PORT_GATES ?= u_win_in.u_head_gate.u_icg u_win_in.u_spare_gate.u_icg u_pix_in.u_head_gate.u_icg \
+  u_pix_in.u_spare_gate.u_icg u_intake.u_slot0_gate.u_icg u_intake.u_slot1_gate.u_icg
+
+# At global route, the highest tree buffer or gate of each branch whose registers arrive this much
+# after the mean at SS on average (ps) is fed a tree level higher, if their average then comes no
+# more than the overshoot and their earliest no more than the early limit ahead of the mean (ps)
+export LATE_BRANCH_THRESHOLD ?= 15
+export LATE_BRANCH_OVERSHOOT ?= 5
+export LATE_BRANCH_EARLY ?= 15
 
 # Hold: repair after the tree as well as on the global routes (1) or on the routes alone (0).
 # The data inputs are padded on their own nets first, up to PORT_HOLD_ROUNDS buffers, as long as
@@ -63,6 +74,12 @@ export PORT_HOLD_PORTS ?= si_data* ref_tdata* ref_tuser* ref_tlast pix_tdata* pi
 export PORT_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 export PORT_HOLD_GUARD ?= 60
 export PORT_HOLD_ROUNDS ?= 6
+
+# After detailed routing, pad the endpoints still under this hold margin at FF (ps) in front of
+# their pins, one buffer for each step of the margin missed, where setup keeps the guard (ps).
+export ROUTED_HOLD_MARGIN ?= 6
+export ROUTED_HOLD_STEP ?= 8
+export ROUTED_HOLD_GUARD ?= 20
 
 # Routing
 export SIGNAL_LAYERS ?= M2-M7
@@ -84,7 +101,7 @@ IMAGE_TOOL ?= openroad
 ECO_FILE ?=
 
 PLACE_STAGES := floorplan macros pins power taps scan global stitch place
-ROUTE_STAGES := cts grt antenna drt fill final
+ROUTE_STAGES := cts grt antenna drt hold fill final
 LAYOUT_STAGES := $(PLACE_STAGES) $(ROUTE_STAGES)
 stage_name = $(or $(if $(filter place,$(1)),rru_placed),$(if $(filter final,$(1)),rru),rru_$(1))
 stage_db = $(FLOW_DIR)/$(1)/$(call stage_name,$(1)).odb
@@ -158,7 +175,8 @@ $(eval $(call layout_stage,cts,place,flow/scan.py))
 $(eval $(call layout_stage,grt,cts))
 $(eval $(call layout_stage,antenna,grt))
 $(eval $(call layout_stage,drt,antenna))
-$(eval $(call layout_stage,fill,drt))
+$(eval $(call layout_stage,hold,drt))
+$(eval $(call layout_stage,fill,hold))
 $(eval $(call layout_stage,final,$(FINAL_INPUT)))
 
 # Stream the final layout with the kit's cells. The SRAMs have no layout in

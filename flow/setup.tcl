@@ -445,3 +445,131 @@ proc pad_port_inputs {patterns margin guard rounds} {
   }
   puts "pad_port_inputs: $added buffers on the data inputs' own nets"
 }
+
+# Driver of a clock net, if a tree buffer
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        return $driver
+      }
+    }
+  }
+  return NULL
+}
+
+# Registers below a clock net, through tree buffers and gates, and
+# whether an SRAM hangs there too
+proc tree_sinks {net} {
+  set names {}
+  set macro 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lassign [tree_sinks [[$inst findITerm Y] getNet]] below below_macro
+    } elseif {[string match ICG* [$master getName]]} {
+      lassign [tree_sinks [[$inst findITerm GCLK] getNet]] below below_macro
+    } elseif {[$master isBlock]} {
+      set below {}
+      set below_macro 1
+    } elseif {[$master isSequential]} {
+      set below [list [$inst getName]]
+      set below_macro 0
+    } else {
+      continue
+    }
+    lappend names {*}$below
+    set macro [expr {$macro || $below_macro}]
+  }
+  return [list $names $macro]
+}
+
+# Feed a late branch of the clock tree from one level higher. The tree
+# builder balances levels coarsely: at 833 ps one branch carried an extra
+# buffer (the scaler's and the classifier's stage registers, 50 ps after
+# the mean at SS) and groups behind slow gates came out about 30 ps late,
+# which set the skew at 56 to 71 ps. The placement's estimates put these
+# arrivals up to twice as far out, while the global routes' came within
+# 5 ps of the extracted ones, so this runs at global route. A node moves if
+# its registers miss the mean by the threshold on average, and if, less the
+# delay of the buffer that it skips, their average comes no more than the
+# overshoot and their earliest (all but a tenth) no more than the early
+# limit ahead of the mean.
+# The highest such node of a branch moves, and branches that hold an SRAM
+# or a port register's gate stay.
+proc feed_late_branches {threshold early_limit} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $::env(SCAN_CLOCK)] -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock]} {
+      dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+  # each node below a tree buffer whose move would bring its registers in
+  set movable {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lassign {CLK GCLK} input_name output_name
+    } elseif {[string match BUF* $master]} {
+      lassign {A Y} input_name output_name
+    } else {
+      continue
+    }
+    set output [[$inst findITerm $output_name] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [$inst getName] in $::env(PORT_GATES)} {
+      continue
+    }
+    set driver [tree_driver [[$inst findITerm $input_name] getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [tree_sinks $output] names macro
+    set times [lsort -real [lmap name $names {
+      expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] - $mean : [continue]}
+    }]]
+    if {$macro || ![llength $times]} {
+      continue
+    }
+    set driver_name [$driver getName]
+    set skipped [expr {[get_property [get_pins -of_objects [get_cells $driver_name] -filter "direction == output"] arrival_max_rise]
+                       - [get_property [get_pins -of_objects [get_cells $driver_name] -filter "direction == input"] arrival_max_rise]}]
+    set average [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set earliest [lindex $times [expr {[llength $times] / 10}]]
+    if {$average >= $threshold && $average - $skipped >= -$::env(LATE_BRANCH_OVERSHOOT)
+        && $earliest - $skipped >= -$early_limit} {
+      dict set movable [$inst getName] [list $input_name $driver_name $average $skipped]
+    }
+  }
+
+  # move the highest of each branch
+  set moved 0
+  dict for {name entry} $movable {
+    lassign $entry input_name driver_name latest skipped
+    if {[dict exists $movable $driver_name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set input [$inst findITerm $input_name]
+    set leaf_net [$input getNet]
+    set driver [$block findInst $driver_name]
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+    if {[llength [$leaf_net getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $leaf_net
+    }
+    puts [format "feed_late_branches: %s fed a level higher, past %s (%.1f ps), its registers %.1f ps after the mean" \
+      $name $driver_name $skipped $latest]
+    incr moved
+  }
+  puts "feed_late_branches: $moved tree buffers and gates fed a level higher"
+}

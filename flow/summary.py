@@ -6,7 +6,7 @@ import os
 import re
 
 STAGES = ["floorplan", "macros", "pins", "power", "taps", "scan", "global", "stitch", "place",
-          "cts", "grt", "antenna", "drt", "fill", "final", "eco"]
+          "cts", "grt", "antenna", "drt", "hold", "fill", "final", "eco"]
 LOG_NAMES = {"place": "rru_placed.log", "final": "rru.log"}
 COLUMNS = ["stage", "time_s", "peak_gb", "setup_ss", "tns_ss", "hold_ss", "setup_ff", "hold_ff",
            "overflow", "drc", "cells", "util_pct"]
@@ -40,7 +40,7 @@ def figures(folder, stage):
     match = re.search(r"^grt: \d+ gcell edges into the adjustments' reserve, (\d+) over", log, re.M)
     if match:
         row["overflow"] = match.group(1)
-    match = re.search(r"^(?:drt|eco): (\d+) routing violations", log, re.M)
+    match = re.search(r"^(?:drt|hold|eco): (\d+) routing violations", log, re.M)
     if match:
         row["drc"] = match.group(1)
     found = re.findall(r"^%s: (\d+) cells, SLVT [\d.]+%%, utilization of the L ([\d.]+)%%" % stage, log, re.M)

@@ -7,8 +7,10 @@ import sys
 from collections import Counter, defaultdict
 
 # Timing repair names every hold buffer it inserts holdN and marks it SOURCE TIMING. The flow's
-# padding of the data inputs ahead of the repair names its buffers port_holdN.
+# padding of the data inputs ahead of the repair names its buffers port_holdN, and the hold fix after
+# detailed routing route_holdN.
 HOLD_NAME = re.compile(r"hold\d+")
+ROUTED_NAME = re.compile(r"route_hold\d+")
 PAD_NAME = re.compile(r"port_hold\d+")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 
@@ -94,8 +96,9 @@ def main():
         return None
 
     pads = {name for name in masters if PAD_NAME.fullmatch(name)}
-    hold = sorted(name for name in masters if HOLD_NAME.fullmatch(name)) + sorted(pads)
-    strangers = [name for name in hold if (name not in repaired and name not in pads)
+    routed = {name for name in masters if ROUTED_NAME.fullmatch(name)}
+    hold = sorted(name for name in masters if HOLD_NAME.fullmatch(name)) + sorted(pads) + sorted(routed)
+    strangers = [name for name in hold if (name not in repaired and name not in pads and name not in routed)
                  or not masters[name].startswith(("BUF", "HB"))]
     if strangers:
         sys.exit("hold_buffers: %d cells named as hold buffers are no buffers added by repair, such as %s %s"
