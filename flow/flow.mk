@@ -58,13 +58,6 @@ export PORT_GATES_UNBUFFERED ?= u_intake.u_slot0_gate.u_icg u_intake.u_slot1_gat
 export PORT_GATES ?= u_win_in.u_head_gate.u_icg u_win_in.u_spare_gate.u_icg u_pix_in.u_head_gate.u_icg \
   u_pix_in.u_spare_gate.u_icg u_intake.u_slot0_gate.u_icg u_intake.u_slot1_gate.u_icg
 
-# At global route, the highest tree buffer or gate of each branch whose registers arrive this much
-# after the mean at SS on average (ps) is fed a tree level higher, if their average then comes no
-# more than the overshoot and their earliest no more than the early limit ahead of the mean (ps)
-export LATE_BRANCH_THRESHOLD ?= 15
-export LATE_BRANCH_OVERSHOOT ?= 5
-export LATE_BRANCH_EARLY ?= 15
-
 # Hold: repair after the tree as well as on the global routes (1) or on the routes alone (0).
 # The data inputs are padded on their own nets first, up to PORT_HOLD_ROUNDS buffers, as long as
 # their setup slack at SS stays above PORT_HOLD_GUARD (ps).

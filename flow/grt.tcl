@@ -19,7 +19,6 @@ report_timing $stage before_repair {slow fast}
 # repaired only where it fails, since the repair otherwise resizes thousands
 # of cells for slack in hand, and that moved the input paths' hold.
 global_route -start_incremental
-feed_late_branches $::env(LATE_BRANCH_THRESHOLD) $::env(LATE_BRANCH_EARLY)
 repair_design
 if {[worst_slack -max] < 0} {
   repair_timing -setup
