@@ -288,3 +288,71 @@ The plan for release 1.2, which replaces hold selects by register clock gates an
      - These groups keep their selects, for that reason.
      - the specification's list of groups that keep a select, with load rates (``make load-rates``);
        the list of flops with a select that ``make hold-selects`` writes from the synthesized netlist
+
+Release 1.3 review
+------------------
+
+The plan for release 1.3, one layout signed off at 941 ps and as a 1.2 GHz grade at 833 ps, had
+the same kind of review before the layout was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 30
+     - The bench's frame-count capture sweep waits up to 200 ring edges for one 0.12 to 0.34 ns
+       after a core edge. At 833 ps against 5 ns the phase moves 2 ps a ring cycle, so from any
+       start phase between about 340 and 553 ps the run fails, and with it the grade's bench,
+       gate simulation and mutants.
+     - serious
+     - The sweep alone changes. It stretches one low phase of the bench's ring clock so that the
+       edge after next lands in the middle of the window, at any ratio of the clocks. The grade
+       runs from its own design file at 833 ps.
+     - ``+test=counts`` at 833 ps failing before the change and passing after it, at 941 ps and
+       at exact ratios (run 010); ``git diff v1.2 -- tb/``; sign-off ``bench``, ``gatesim`` and
+       ``mutants`` of ``rru_1200``
+   * - 31
+     - The worst 941 ps path (``si_valid`` to ``u_intake.slot_data[30]``) carries six hold
+       buffers, about 190 ps, and would miss by about 25 ps at 833 ps. Padding the pin instead
+       leaves the padding in series, and padding a valid that also enables a clock gate eats the
+       gate's short setup window.
+     - serious
+     - The data inputs are padded for hold on their own nets, ahead of the select that the valid
+       drives, and valids, readies and gate enables get no padding. The intake slots' gates are
+       clocked from the level above their leaf, which brings the slots to the mean arrival.
+     - worst setup paths at 833 ps and hold buffers by class in run 010 (input pads as a class of
+       their own); sign-off ``clocks`` and ``slack`` of ``rru_1200``
+   * - 32
+     - The plan scaled the 730 ps register-to-register budget with the period (640 ps), but its
+       fixed terms do not scale, so it is 627 ps, and the input budgets fall 12 to 13%.
+     - minor
+     - Budgets restated from the timing plan's terms (specification, section Speed grades).
+     - placed and routed timing at 833 ps (run 010)
+   * - 33
+     - The hold-buffer goal of 2,428 routed dropped release 1.2's exception for register copies
+       that lost their select, and moved the count from after the first tree to the routed
+       layout, while hold does not depend on the period.
+     - minor
+     - Hold buffers are counted on the routed layout by class and stay at most 2,428 apart from
+       the register copies, which the count names by path.
+     - ``make routed-hold-buffers`` (in ``make signoff``); hold buffers by class in run 010
+   * - 34
+     - The plan gave about 11 GB a sign-off process as the reason to run the two sign-offs in
+       turn, which by itself would fit twice in 47 GB.
+     - minor
+     - The measured reason is given: two sign-offs side by side reached 46 GB at 4 jobs each in
+       release 1.1 and ran out of memory at 7. ``make signoff`` runs them in turn and records the
+       peak resident memory of each.
+     - ``make signoff`` from a clean checkout, its times and peak memory in run 010
+   * - 35
+     - The 63.8 mW power bound at 1.2 GHz is not in the locked limits, so it could be relaxed in
+       the project's configuration unseen.
+     - minor
+     - No change. A release's own targets stay in the project's configuration, as for release
+       1.2, and each review compares them with the plan.
+     - sign-off ``goals`` of ``rru_1200`` (``power_mw`` at most 63.8)

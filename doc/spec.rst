@@ -8,7 +8,8 @@ each output macroblock one decision. Most output macroblocks pass with their sou
 the tile. Those on a tile seam, and those in scaled tiles whose source vectors disagree, are refined by
 a small search around the scaled vector.
 
-The block is one flat level, ``rru``, on ASAP7 at 1.0625 GHz (941 ps), with about 50,000 cells and
+The block is one flat level, ``rru``, on ASAP7 at 1.0625 GHz (941 ps) and, from release 1.3, at
+1.2 GHz (833 ps) as the speed grade ``rru_1200``, with about 50,000 cells and
 seven SRAM macros as placed. The port-level behaviour, record layouts and register map are in the
 interface description (doc/interface.rst). This document gives the function, the timing of the
 pipeline, the clocks and resets, the floorplan and the sizes.
@@ -263,13 +264,13 @@ requirement.
 Clocks, resets and modes
 ------------------------
 
-================  ===========  ==========================  ========================================
-Clock             Port         Period                      Domain
-================  ===========  ==========================  ========================================
-``core_clk``      core_clk     941 ps                      everything but the ring side of the node
-``ring_clk``      ring_clk     5.0 ns, asynchronous        ring side of the ring node
-shift             both ports   10 ns                       scan shift (mode ``shift``)
-================  ===========  ==========================  ========================================
+================  ===========  =================================  ========================================
+Clock             Port         Period                             Domain
+================  ===========  =================================  ========================================
+``core_clk``      core_clk     941 ps, or 833 ps in ``rru_1200``  everything but the ring side of the node
+``ring_clk``      ring_clk     5.0 ns, asynchronous               ring side of the ring node
+shift             both ports   10 ns                              scan shift (mode ``shift``)
+================  ===========  =================================  ========================================
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high).
 
@@ -469,7 +470,7 @@ M9 straps, and macro grids that join the SRAMs' M4 supply pins. The supplies lea
 Static IR drop is held to 3% per rail with each SRAM counted at 3 mW.
 
 The core clock tree aims at about 300 ps insertion and 40 ps skew at SS. The SRAMs' clock pins hang on
-the register tree, and the port registers stay within 47 ps of the mean arrival.
+the register tree, and the port registers stay within 47 ps of the mean arrival (41 ps at 833 ps).
 
 Timing budget
 -------------
@@ -483,6 +484,34 @@ the tile lookup (48 rectangle tests and a priority encode) and the scaler (three
 lookup and the intake may take more stages, since they have only a throughput budget, but the lane
 pipeline may not. The SRAMs have typical-only timing, so their paths carry a 10% derate, and figures
 that rest on them are estimates.
+
+Speed grades
+------------
+
+From release 1.3 one layout serves two chips. It is closed at 833 ps and signed off twice, as ``rru``
+at 941 ps (1.0625 GHz) and as ``rru_1200`` at 833 ps (1.2 GHz). The outline, pins, function and cycle
+counts are the same in both, so a refined macroblock still takes at most 260 cycles and a passed one
+at most 4, and the higher clock only shortens them in time. The fast grade keeps every limit of the
+slow one but the period. Its port budgets keep their share of the period, because the neighbours are
+closed at the same clock, and crossings are bounded by one core period.
+
+=====================================  ===========  ===========
+Budget, ps from the mean arrival       ``rru``      ``rru_1200``
+=====================================  ===========  ===========
+core clock period                      941          833
+reference stream inputs                330          292
+side-information inputs                420          372
+pixel inputs                           470          416
+other core-clock inputs and outputs    420          372
+ring inputs and outputs                2000         2000
+crossings and reset pins (max delay)   941          833
+=====================================  ===========  ===========
+
+With the same fixed terms as above, a register-to-register path has about 627 ps for logic and wire
+at 833 ps. The port registers may sit 41 ps from the mean arrival (5% of the period), so an input
+leaves about 456 ps (reference), 376 ps (side information) and 312 ps (pixels). The RTL is release
+1.2's unchanged. Synthesis and layout target 833 ps, and the data inputs are padded for hold on their
+own nets, ahead of the select that their valid drives, so the padding stays off the valid's path.
 
 Size
 ----
