@@ -45,6 +45,29 @@ grid stay as they are, and the pin map of this guide holds for both chips. The L
 release 1.0's apart from its first line, which names its sources, and ``make views-compare``
 fails where it does not (see Building the views).
 
+The layout is new, so take the Liberty, netlist, SPEF and GDS of release 1.3 together. Of the 144
+arcs that ``make views`` compares a corner, 123 moved by more than 5 ps at SS and 117 at FF against
+release 1.2 (``make views-compare`` on the layout of run 010). Most input arcs moved because the
+data inputs are now padded for hold on their own nets and the route stage no longer pads the
+registers behind them, so the ports' setup arcs fell and their hold arcs rose. The largest moves
+of each kind, in both grades' models alike:
+
+==================  ==========================  ==========  ==========  ======
+Pin                 Arc                         1.2         1.3         Corner
+==================  ==========================  ==========  ==========  ======
+``dec_ready``       setup, falling              73.12 ps    -83.21 ps   SS
+``dec_ready``       hold, rising                80.26 ps    187.13 ps   SS
+``dec_valid``       clock to output, falling    590.87 ps   516.58 ps   SS
+``dec_ready``       setup, falling              3.90 ps     -67.75 ps   FF
+``dec_ready``       hold, rising                79.46 ps    126.45 ps   FF
+``dec_valid``       clock to output, rising     332.83 ps   295.82 ps   FF
+==================  ==========================  ==========  ==========  ======
+
+A hold arc of 187 ps at the pin stands for the block's own budget of 0 ps from the mean clock
+arrival (276 ps at SS), so a neighbour that meets the budget of section Port budgets meets it.
+The models were checked against the routed block in both grades, 324 of 324 checks passed, with
+the largest arc difference 0.49 ps at SS and 0.33 ps at FF.
+
 The budgets of each grade count from the mean clock arrival at the registers, as in section Port
 budgets. The 1.2 GHz grade gives every core-clock port the share of the period that it has at
 1.0625 GHz, since the neighbours are closed at the same clock.
