@@ -68,6 +68,12 @@ arrival (276 ps at SS), so a neighbour that meets the budget of section Port bud
 The models were checked against the routed block in both grades, 324 of 324 checks passed, with
 the largest arc difference 0.49 ps at SS and 0.33 ps at FF.
 
+With the workload at the typical corner the block draws 55.48 mW at 941 ps and 59.62 mW at
+833 ps (estimates, since the SRAMs' models are typical-only), within 58.0 and 63.8 mW (run 010).
+Hold at the block's own pins is met by 1.1 ps at FF in both grades, from ``scan_in[1]`` to the
+first flop of its chain in shift mode, and by 5.1 ps or more elsewhere. A top that times the block
+flat, where hold can read a few ps worse than on the block alone, should pad ``scan_in[1]`` at the top.
+
 The budgets of each grade count from the mean clock arrival at the registers, as in section Port
 budgets. The 1.2 GHz grade gives every core-clock port the share of the period that it has at
 1.0625 GHz, since the neighbours are closed at the same clock.

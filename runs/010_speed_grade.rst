@@ -306,3 +306,57 @@ Layout figures of the release layout (``scripts/hold_buffers.py``, ``scripts/cel
   interpolator 5.2%, intake 6.3%, lanes 6.0 to 6.5%, register file 1.1%, tables 2.8%.
 * core_clk: insertion 319.5 ps at SS and 205.7 ps at FF, skew 56.2 ps at SS and 47.6 ps at FF
   (targets about 300 ps and 40 ps, open in signoff/pending, see Clock tree).
+
+Views
+-----
+
+``make views-compare`` on the release layout (views in a folder of their own, release 1.0's LEF
+from a rebuilt 08d572b and release 1.2's model arcs from run 008's layout): 324 of 324 view checks
+passed in both grades, the largest difference between a model's arc and the routed block 0.49 ps
+at SS and 0.33 ps at FF, and the LEF equals release 1.0's apart from its first line. Against
+release 1.2, 123 of 144 arcs moved by more than 5 ps at SS and 117 at FF, most of them input arcs
+that lost their hold padding (``si_valid`` setup, falling, 181.9 to 50.8 ps). The integration
+guide, section Release 1.3, gives the largest moves and which model belongs to which chip.
+
+DRC draws
+---------
+
+The window count of run 009 is now ``scripts/drc_cover.py`` (``make drc-cover``). ``make
+drc-cover-bad`` feeds it five damaged copies of a draw (no draw, ten window files removed, a window
+cut short, the report without its window count, a report drawn on another DEF), and each fails
+with its message. On the release 1.2 draws it gave run 009's figures exactly (346 of 462). It also
+shows that 7 of those draws held two windows in one grid cell, so that figure may be up to 7 low.
+
+On the release 1.3 layout, ``make drc-seeds`` ran beside the sign-offs. Seeds 11 and 21 passed
+first. Seeds 12, 13, 22 and 24 stopped when the disk filled, and 12 and 22 were drawn again
+(``signoff run signoff/rru.toml --only drc --seed N``, no violation in any). The rest of run 009's
+seeds, 13 to 20 and 23 to 35, did not fit in the time left.
+
+=========================  =======  ==============  =====================
+Draw                       New      Of the L so far  Violations
+=========================  =======  ==============  =====================
+sign-off (both grades)     114      114             0
+seed 11                    67       181             0
+seed 12                    30       211             0
+seed 21                    22       233             0
+seed 22                    17       250             0
+=========================  =======  ==============  =====================
+
+Of the 212 windows of the L not drawn, 87 lie at least half over an SRAM, 48 on the die's edge (7
+of them both) and 84 elsewhere.
+
+Not done, or open
+-----------------
+
+* The clock tree's skew (56.2 ps at SS, 47.6 ps at FF) and insertion (319.5 ps at SS) miss their
+  targets of 40 ps and about 300 ps. Three attempts are above. The rows stand in signoff/pending.
+* Hold is met by 1.1 ps at FF, from ``scan_in[1]`` in shift mode. The routed hold stage does not
+  time the shift mode's own references, where this path reads lower than in the layout
+  constraints. Padding the scan inputs on their own nets, as the data inputs are, was not tried.
+* ``make signoff`` did not run in one go: its ``rru_1200`` half was run again by hand after the
+  disk filled.
+* DRC covered 250 of the 462 windows of the L, from four of run 009's 25 seeds.
+* The RTL did not change, so the plan's RTL fixes by path, and the proof of changed units at their
+  outputs, were not needed. ``make release-equiv`` compares every register.
+* The 6:1 clock ratio exactly cannot be set in the bench's whole-ps clock. The 5:1 and 4:1 runs
+  stand for it.

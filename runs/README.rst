@@ -150,3 +150,47 @@ cause and the fix. Slack is setup slack at the SS corner unless a column says ot
      - n/a
      - n/a
      - 009_survivors_drc.rst
+   * - 010 release 1.2 layout timed at 833 ps
+     - a81ccbb (layout of 9cfa0eb)
+     - sign-off slack only
+     - -44.0 (sign-off), -49.0 (flow SPEF)
+     - -2.1
+     - +8.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 010_speed_grade.rst
+   * - 010 run b: synthesis at 833 ps, one hold repair at global route, input pads
+     - 15b4380
+     - GDS, slack PASS at both periods
+     - +16.3
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 75,435 (flow)
+     - n/a
+     - 010_speed_grade.rst
+   * - 010 run d: hold stage after detailed routing, gates a level up
+     - 2d081dc (attempt)
+     - GDS, slack PASS at both periods; own skew check failed (70.9 ps)
+     - +18.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 75,990 (flow)
+     - n/a
+     - 010_speed_grade.rst
+   * - 010 release 1.3, two grades on one layout
+     - 89b8249
+     - GDS, SIGNOFF PASS ``rru`` and ``rru_1200``, own checks passed with skew and insertion open
+     - +25.3 (833 ps), +126.3 (941 ps)
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 75,493 (flow)
+     - 12,470
+     - 010_speed_grade.rst
