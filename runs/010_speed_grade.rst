@@ -291,6 +291,11 @@ total           55.40 mW            55.48 mW            59.62 mW
 The workload takes 23,536 ns at 833 ps against 26,587 ns at 941 ps, with the same cycle counts
 (234 cycles a refined macroblock, 3 a passed one), and power rises by 4.1 mW.
 
+``signoff run signoff/NAME.toml --release -j 8`` on the same layout, in the clone moved on to
+abfea1c with the recorded figures committed, gave **SIGNOFF PASS rru: 29 passed** (2,414 s, 27.0
+GB) and **SIGNOFF PASS rru_1200: 29 passed** (2,344 s, 25.9 GB), the lock and the record (19 of
+19 figures) among them, with a DRC draw and CI beside the first.
+
 Layout figures of the release layout (``scripts/hold_buffers.py``, ``scripts/cell_units.py``,
 ``make layout-report`` and ``layout-report-1200``):
 
@@ -328,22 +333,27 @@ with its message. On the release 1.2 draws it gave run 009's figures exactly (34
 shows that 7 of those draws held two windows in one grid cell, so that figure may be up to 7 low.
 
 On the release 1.3 layout, ``make drc-seeds`` ran beside the sign-offs. Seeds 11 and 21 passed
-first. Seeds 12, 13, 22 and 24 stopped when the disk filled, and 12 and 22 were drawn again
-(``signoff run signoff/rru.toml --only drc --seed N``, no violation in any). The rest of run 009's
-seeds, 13 to 20 and 23 to 35, did not fit in the time left.
+first. Seeds 12, 13, 22 and 24 stopped when the disk filled, and 12, 13 and 22 were drawn again,
+then 14 (``signoff run signoff/rru.toml --only drc --seed N``, no violation in any). The rest of
+run 009's seeds, 15 to 20 and 23 to 35, did not fit in the time left (seed 15 was stopped part-way
+to give the release sign-off the cores).
 
-=========================  =======  ==============  =====================
+=========================  =======  ===============  =====================
 Draw                       New      Of the L so far  Violations
-=========================  =======  ==============  =====================
-sign-off (both grades)     114      114             0
-seed 11                    67       181             0
-seed 12                    30       211             0
-seed 21                    22       233             0
-seed 22                    17       250             0
-=========================  =======  ==============  =====================
+=========================  =======  ===============  =====================
+sign-off (both grades)     114      114              0
+seed 11                    67       181              0
+seed 12                    30       211              0
+seed 13                    25       236              0
+seed 14                    16       252              0
+seed 21                    9        261              0
+seed 22                    8        269              0
+=========================  =======  ===============  =====================
 
-Of the 212 windows of the L not drawn, 87 lie at least half over an SRAM, 48 on the die's edge (7
-of them both) and 84 elsewhere.
+Of the 193 windows of the L not drawn, 85 lie at least half over an SRAM, 47 on the die's edge (7
+of them both) and 68 elsewhere. Two windows of seeds 13 and 14 fell in a grid cell that another
+window of the same draw had taken, so up to 2 more may have been drawn. ``make drc-cover-bad``
+on damaged copies of seed 11 failed the script in all five cases, as it must.
 
 Not done, or open
 -----------------
@@ -355,7 +365,7 @@ Not done, or open
   constraints. Padding the scan inputs on their own nets, as the data inputs are, was not tried.
 * ``make signoff`` did not run in one go: its ``rru_1200`` half was run again by hand after the
   disk filled.
-* DRC covered 250 of the 462 windows of the L, from four of run 009's 25 seeds.
+* DRC covered 269 of the 462 windows of the L, from six of run 009's 25 seeds.
 * The RTL did not change, so the plan's RTL fixes by path, and the proof of changed units at their
   outputs, were not needed. ``make release-equiv`` compares every register.
 * The 6:1 clock ratio exactly cannot be set in the bench's whole-ps clock. The 5:1 and 4:1 runs
