@@ -118,3 +118,58 @@ drc-seeds:
 	@echo "drc-seeds: seeds $(DRC_SEEDS) passed"
 
 .PHONY: drc-cover drc-cover-bad drc-seeds
+
+
+# Spare groups of the routed layout: each group whole and in place, its
+# inputs tied, its outputs unloaded, its flops on ungated clock leaves and on
+# the scan chains, and every logic cell within SPARE_CHECK_REACH um of a group
+SPARE_DEF ?= $(FLOW_DIR)/final/rru.def
+SPARE_GROUPS ?= $(FLOW_DIR)/spares/groups.txt
+SPARE_CHECK_REACH ?= 25
+SPARE_CHECK_ARGS = --groups $(SPARE_GROUPS) --reach $(SPARE_CHECK_REACH) \
+  --core-clock $(SCAN_CLOCK) --ring-clock $(SCAN_RING_CLOCK) \
+  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+spare-check:
+	@echo "spare-check: spare groups of $(SPARE_DEF) against $(SPARE_GROUPS)"
+	python3 scripts/spare_check.py --def $(SPARE_DEF) $(SPARE_CHECK_ARGS)
+
+# Write damaged copy $(1) of the DEF with damage options $(2), which the
+# check must fail with message $(3). The copy is removed once checked.
+define spare_check_fails
+	@echo "spare-check-bad: $(1): $(2)"
+	@python3 scripts/spare_damage.py --def $(SPARE_DEF) --out $(SPARE_BAD_DIR)/$(1).def $(2) \
+	  > $(SPARE_BAD_DIR)/$(1).log 2>&1 || { tail -3 $(SPARE_BAD_DIR)/$(1).log; exit 1; }
+	@python3 scripts/spare_check.py --def $(SPARE_BAD_DIR)/$(1).def $(SPARE_CHECK_ARGS) \
+	  >> $(SPARE_BAD_DIR)/$(1).log 2>&1; status=$$?; \
+	  rm -f $(SPARE_BAD_DIR)/$(1).def; \
+	  grep "spare-check: FAIL" $(SPARE_BAD_DIR)/$(1).log | head -4; \
+	  if test $$status -ne 0 && grep -q "spare-check: FAIL $(3)" $(SPARE_BAD_DIR)/$(1).log; then \
+	    touch $(SPARE_BAD_DIR)/$(1).caught; \
+	  else echo "spare-check-bad: the $(1) copy was not caught"; fi
+endef
+
+# Damaged copies of the DEF: a whole group removed, with its flops spliced
+# out of their chains, one input of a combinational spare left open or put
+# on another net, and one spare flop taken off its chain
+SPARE_BAD_DIR ?= build/spare_check
+SPARE_BAD_GROUP ?= spare_core_10
+SPARE_BAD_NET ?= scan_en
+SPARE_BAD_CASES = group open-input moved-input chain
+
+spare-check-bad:
+	@echo "spare-check-bad: damaged copies of $(SPARE_DEF) must fail"
+	@mkdir -p $(SPARE_BAD_DIR)
+	@rm -f $(foreach case,$(SPARE_BAD_CASES),$(SPARE_BAD_DIR)/$(case).*)
+	$(call spare_check_fails,group,--remove-group $(SPARE_BAD_GROUP),group $(SPARE_BAD_GROUP) is missing)
+	$(call spare_check_fails,open-input,--open-input $(SPARE_BAD_GROUP)_nand0 A,$(SPARE_BAD_GROUP)_nand0 input A is not connected)
+	$(call spare_check_fails,moved-input,--move-input $(SPARE_BAD_GROUP)_nor1 B $(SPARE_BAD_NET),$(SPARE_BAD_GROUP)_nor1 input B is on $(SPARE_BAD_NET))
+	$(call spare_check_fails,chain,--unchain $(SPARE_BAD_GROUP)_flop0,spare flop $(SPARE_BAD_GROUP)_flop0 is in no chain)
+	@missed=""; \
+	  for case in $(SPARE_BAD_CASES); do test -f $(SPARE_BAD_DIR)/$$case.caught || missed="$$missed $$case"; done; \
+	  test -z "$$missed" || { echo "spare-check-bad: FAIL the check passed or missed the damage in:$$missed"; exit 1; }
+	@echo "spare-check-bad: every damaged copy failed as it must"
+
+.PHONY: spare-check spare-check-bad
+
