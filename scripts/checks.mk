@@ -173,3 +173,44 @@ spare-check-bad:
 
 .PHONY: spare-check spare-check-bad
 
+
+# Base layers of the released layout: every component's master, place and
+# orientation, which a metal-only change must keep
+BASE_DEF ?= $(FLOW_DIR)/final/rru.def
+BASE_MANIFEST ?= signoff/rru_base.manifest.gz
+BASE_BAD_DIR ?= build/base_manifest
+
+base-manifest:
+	@echo "base-manifest: components of $(FLOW_DIR)/final/rru.def into $(BASE_MANIFEST)"
+	python3 scripts/base_manifest.py write --def $(FLOW_DIR)/final/rru.def --out $(BASE_MANIFEST)
+
+base-check:
+	@echo "base-check: $(BASE_DEF) against $(BASE_MANIFEST)"
+	python3 scripts/base_manifest.py check --def $(BASE_DEF) --manifest $(BASE_MANIFEST)
+
+# A copy of the DEF with its first logic cell moved right by one site
+# (54 units), and a copy of the manifest with one body line edited
+base-check-bad:
+	@echo "base-check-bad: a moved cell and an edited manifest must fail"
+	@mkdir -p $(BASE_BAD_DIR)
+	@rm -f $(BASE_BAD_DIR)/moved.* $(BASE_BAD_DIR)/edited.*
+	@awk '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} \
+	  inside && !moved && $$1 == "-" && $$3 !~ /^(FILLER|TAPCELL|fakeram)/ { \
+	    for (i = 4; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; moved = 1; print "base-check-bad: moved " $$2 > "/dev/stderr"; break } \
+	    $$0 = "    " $$0 } \
+	  {print} END {exit !moved}' $(BASE_DEF) > $(BASE_BAD_DIR)/moved.def \
+	  || { echo "base-check-bad: no logic cell to move"; exit 1; }
+	@python3 scripts/base_manifest.py check --def $(BASE_BAD_DIR)/moved.def --manifest $(BASE_MANIFEST) \
+	  > $(BASE_BAD_DIR)/moved.log 2>&1; status=$$?; rm -f $(BASE_BAD_DIR)/moved.def; \
+	  tail -2 $(BASE_BAD_DIR)/moved.log; \
+	  test $$status -ne 0 && grep -q "FAIL .* 1 difference: 0 missing, 0 added, 1 moved, 0 master, 0 orientation" $(BASE_BAD_DIR)/moved.log \
+	  || { echo "base-check-bad: the moved cell was not caught"; exit 1; }
+	@gzip -dc $(BASE_MANIFEST) | awk '!/^#/ && !edited {$$3 += 54; edited = 1} {print}' | gzip -n > $(BASE_BAD_DIR)/edited.manifest.gz
+	@python3 scripts/base_manifest.py check --def $(BASE_DEF) --manifest $(BASE_BAD_DIR)/edited.manifest.gz \
+	  > $(BASE_BAD_DIR)/edited.log 2>&1; status=$$?; \
+	  tail -1 $(BASE_BAD_DIR)/edited.log; \
+	  test $$status -ne 0 && grep -q "FAIL .* was edited" $(BASE_BAD_DIR)/edited.log \
+	  || { echo "base-check-bad: the edited manifest was not caught"; exit 1; }
+	@echo "base-check-bad: both damaged copies failed as they must"
+
+.PHONY: base-manifest base-check base-check-bad
