@@ -207,7 +207,7 @@ base-check-bad:
 	  || { echo "base-check-bad: the moved cell was not caught"; exit 1; }
 	@gzip -dc $(BASE_MANIFEST) | awk '!/^#/ && !edited {$$3 += 54; edited = 1} {print}' | gzip -n > $(BASE_BAD_DIR)/edited.manifest.gz
 	@python3 scripts/base_manifest.py check --def $(BASE_DEF) --manifest $(BASE_BAD_DIR)/edited.manifest.gz \
-	  > $(BASE_BAD_DIR)/edited.log 2>&1; status=$$?; \
+	  > $(BASE_BAD_DIR)/edited.log 2>&1; status=$$?; rm -f $(BASE_BAD_DIR)/edited.manifest.gz; \
 	  tail -1 $(BASE_BAD_DIR)/edited.log; \
 	  test $$status -ne 0 && grep -q "FAIL .* was edited" $(BASE_BAD_DIR)/edited.log \
 	  || { echo "base-check-bad: the edited manifest was not caught"; exit 1; }
