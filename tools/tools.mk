@@ -155,3 +155,7 @@ load-rates: $(SIM_CELLS)
 	  --top $(BENCH_TOP) --top load_rates +test=workload +period_ns=$(PERIOD_NS)
 
 .PHONY: load-rates
+
+# Cones of a metal-only ECO onto the spare types, by synthesis against their Liberty alone
+SPARE_REMAP_SCRIPT := tools/spare_map.tcl
+SPARE_REMAP = gatesyn $(SPARE_REMAP_SCRIPT)
