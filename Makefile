@@ -9,6 +9,7 @@ include flow/views.mk
 include scripts/checks.mk
 include formal/formal.mk
 include flow/eco.mk
+include flow/eco_metal.mk
 
 SIGNOFF_CONFIG := signoff/rru.toml
 CHECK_DIR := build/rru/checks

@@ -1,0 +1,163 @@
+# Metal-only ECO on the release layout
+#
+# The change comes as patches (ECO_PATCHES) whose patched synthesis and
+# cone list are made by the rules of the ECO's sources. This stage maps the
+# cones onto the spare cells of the base layers and reconnects them, so that
+# only metal and via layers change.
+
+ECO_METAL_DIR := build/eco_metal
+ECO_METAL_FLOW ?= $(ECO_METAL_DIR)/rru
+ECO_METAL_RELEASE ?= build/rru/final
+ECO_METAL_MANIFEST ?= signoff/rru_base.manifest.gz
+ECO_METAL_SYNTH ?= $(ECO_METAL_DIR)/synth/rru.v
+ECO_METAL_CHANGES ?= $(ECO_METAL_DIR)/change/changes.txt
+ECO_METAL_CONES ?= $(ECO_METAL_DIR)/change/cones.json
+
+# Spare logic types that a cone is mapped onto, and the groups that may give them
+ECO_METAL_TYPES ?= INVx1 NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 AO22x1 BUFx4
+ECO_METAL_GROUPS ?= spare_*
+
+# Manhattan distance (um) from a mapped cell's target, the mean place of its
+# neighbours, to the spare that takes it: twice a group's reach
+ECO_METAL_REACH ?= 48
+
+# Setup margin (ps) of every path through the change, in every mode at both
+# corners, and the hold margin (ps) at FF that the routed change is padded to
+ECO_METAL_SETUP_MARGIN ?= 0
+export ECO_METAL_HOLD_MARGIN ?= 9
+ECO_METAL_HOLD_STEP ?= 8
+ECO_METAL_HOLD_GUARD ?= 20
+ECO_METAL_MODES ?= rru_func rru_func_1200 rru_shift rru_shift_1200
+
+EMF := $(ECO_METAL_FLOW)
+ECO_METAL_SDC_DEPS := constraints/rru_func_body.sdc constraints/rru_shift_body.sdc
+
+.PHONY: eco-metal eco-metal-start eco-metal-map eco-metal-connect eco-metal-route eco-metal-trial-manifest
+
+# Copy the release layout and hold its base layers to the manifest. The
+# database is copied last, so that a start that differs leaves no target.
+$(EMF)/start/rru.odb: $(ECO_METAL_RELEASE)/rru.odb scripts/base_manifest.py
+	@mkdir -p $(@D)
+	@test -f "$(ECO_METAL_MANIFEST)" || { echo "eco-metal: STOP: no base manifest at $(ECO_METAL_MANIFEST)"; exit 1; }
+	cp $(ECO_METAL_RELEASE)/rru.def $(ECO_METAL_RELEASE)/rru.v $(ECO_METAL_RELEASE)/rru.spef $(@D)/
+	@python3 scripts/base_manifest.py check --def $(@D)/rru.def --manifest $(ECO_METAL_MANIFEST) \
+	  || { echo "eco-metal: STOP: the start layout $(ECO_METAL_RELEASE) differs from $(ECO_METAL_MANIFEST)"; \
+	       rm -f $(@D)/rru.*; exit 1; }
+	cp $(ECO_METAL_RELEASE)/rru.odb $@
+
+eco-metal-start: $(EMF)/start/rru.odb
+
+# A manifest of the release layout in build/, for trials before the committed one
+eco-metal-trial-manifest:
+	@mkdir -p $(ECO_METAL_DIR)
+	python3 scripts/base_manifest.py write --def $(ECO_METAL_RELEASE)/rru.def --out $(ECO_METAL_DIR)/base.manifest.gz
+
+# Map the cones onto the spare types and prove the result equal
+$(EMF)/map/mapped.json: $(ECO_METAL_CHANGES) $(ECO_METAL_SYNTH) $(EMF)/start/rru.odb scripts/eco_metal_map.py \
+  scripts/eco_cones.py $(SPARE_REMAP_SCRIPT)
+	@mkdir -p $(@D)
+	python3 scripts/eco_metal_map.py map --changes $(ECO_METAL_CHANGES) --dead $(ECO_METAL_CONES) \
+	  --new $(ECO_METAL_SYNTH) --start $(EMF)/start/rru.v $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --types $(ECO_METAL_TYPES) --flavour $(SPARE_FLAVOUR) --remap "$(SPARE_REMAP)" \
+	  --work $(@D) --request $(@D)/request.txt --out $@.new
+	@mv $@.new $@
+
+eco-metal-map: $(EMF)/map/mapped.json
+
+# Place the spares and the change's neighbours in the start layout
+$(EMF)/probe/probe.txt: $(EMF)/map/mapped.json flow/eco_metal_probe.tcl flow/setup.tcl
+	@mkdir -p $(@D)
+	ECO_METAL_START=$(EMF)/start/rru.odb ECO_METAL_SPEF=$(EMF)/start/rru.spef \
+	  ECO_METAL_REQUEST=$(EMF)/map/request.txt ECO_METAL_PROBE=$@.new \
+	  $(call PNR_RUN,flow/eco_metal_probe.tcl,$(@D)/probe.log) > /dev/null
+	@grep "^eco-metal probe" $(@D)/probe.log
+	@mv $@.new $@
+
+# Give each mapped cell a free spare and write the reconnections
+$(EMF)/assign/edits.txt: $(EMF)/probe/probe.txt scripts/eco_metal_map.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_metal_map.py assign --mapped $(EMF)/map/mapped.json --probe $< \
+	  --reach $(ECO_METAL_REACH) --groups "$(ECO_METAL_GROUPS)" --used $(@D)/spares.txt --edits $@.new
+	@mv $@.new $@
+
+# Reconnect the spares, then time each mode on placement estimates
+$(EMF)/connect/rru_connect.odb: $(EMF)/assign/edits.txt flow/eco_metal_connect.tcl flow/eco_metal_edits.tcl
+	@mkdir -p $(@D)
+	set -o pipefail; FLOW_DIR=$(EMF) ECO_METAL_START=$(EMF)/start/rru.odb ECO_METAL_EDITS=$< \
+	  $(call PNR_RUN,flow/eco_metal_connect.tcl,$(@D)/rru_connect.log) | grep "^eco-metal\|ERROR"
+
+eco-metal-connect: $(EMF)/connect/timing.ok
+
+# Time one stage's database in each mode, in a run of its own
+# $(1) stage, $(2) parasitics, $(3) lists of the spares in use
+define eco_metal_timing
+$(EMF)/$(1)/timing_%.txt: $(EMF)/$(1)/rru_$(1).odb flow/eco_metal_timing.tcl flow/setup.tcl constraints/%.sdc \
+  $(ECO_METAL_SDC_DEPS)
+	set -o pipefail; SDC_FILE=constraints/$$*.sdc ECO_METAL_DB=$$< ECO_METAL_PARASITICS=$(2) ECO_METAL_REPORT=$$@.new \
+	  ECO_METAL_USED="$(3)" $$(call PNR_RUN,flow/eco_metal_timing.tcl,$(EMF)/$(1)/timing_$$*.log) \
+	  | grep "^eco-metal\|ERROR"
+	@mv $$@.new $$@
+
+$(EMF)/$(1)/timing.ok: $(foreach mode,$(ECO_METAL_MODES),$(EMF)/$(1)/timing_$(mode).txt) scripts/eco_metal_map.py
+	python3 scripts/eco_metal_map.py check --stage $(1) --setup-margin $(ECO_METAL_SETUP_MARGIN) \
+	  --reports $(foreach mode,$(ECO_METAL_MODES),$(EMF)/$(1)/timing_$(mode).txt) --table $(EMF)/$(1)/timing.rst
+	@touch $$@
+endef
+
+$(eval $(call eco_metal_timing,connect,estimate,$(EMF)/assign/spares.txt))
+$(eval $(call eco_metal_timing,route,extract,$(EMF)/assign/spares.txt))
+$(eval $(call eco_metal_timing,pad,extract,$(EMF)/assign/spares.txt $(EMF)/pad/spares.txt))
+
+# Route the touched nets of the start layout, every cell fixed
+$(EMF)/route/rru_route.odb: $(EMF)/connect/timing.ok flow/eco_metal_route.tcl flow/eco_metal_edits.tcl
+	@mkdir -p $(@D)
+	set -o pipefail; FLOW_DIR=$(EMF) ECO_METAL_STAGE=route ECO_METAL_INPUT=$(EMF)/start/rru.odb ECO_METAL_EDITS=$(EMF)/assign/edits.txt \
+	  $(call PNR_RUN,flow/eco_metal_route.tcl,$(@D)/rru_route.log) | grep "^eco-metal\|ERROR"
+
+eco-metal-route: $(EMF)/route/timing.ok
+
+# Pad hold on the routed change with spare hold buffers, and route again
+$(EMF)/pad/edits.txt: $(EMF)/route/timing.ok scripts/eco_metal_map.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_metal_map.py pad --reports $(foreach mode,$(ECO_METAL_MODES),$(EMF)/route/timing_$(mode).txt) \
+	  --probe $(EMF)/probe/probe.txt --taken $(EMF)/assign/spares.txt --groups "$(ECO_METAL_GROUPS)" \
+	  --reach $(ECO_METAL_REACH) --margin $(ECO_METAL_HOLD_MARGIN) --step $(ECO_METAL_HOLD_STEP) \
+	  --guard $(ECO_METAL_HOLD_GUARD) --used $(@D)/spares.txt --edits $@.new
+	@mv $@.new $@
+
+$(EMF)/pad/rru_pad.odb: $(EMF)/pad/edits.txt flow/eco_metal_route.tcl flow/eco_metal_edits.tcl
+	set -o pipefail; FLOW_DIR=$(EMF) ECO_METAL_STAGE=pad ECO_METAL_INPUT=$(EMF)/route/rru_route.odb ECO_METAL_EDITS=$< \
+	  $(call PNR_RUN,flow/eco_metal_route.tcl,$(@D)/rru_pad.log) | grep "^eco-metal\|ERROR"
+
+# Final files with the release's final stage, then GDS and picture
+$(EMF)/final/rru.odb: $(EMF)/pad/timing.ok flow/final.tcl flow/setup.tcl
+	@mkdir -p $(@D) $(EMF)/floorplan
+	cp $(ECO_METAL_RELEASE)/../floorplan/geometry.tcl $(EMF)/floorplan/
+	set -o pipefail; FLOW_DIR=$(EMF) FINAL_INPUT=pad $(TIMED) $(@D)/time.txt $(call PNR_RUN,flow/final.tcl,$(@D)/rru.log) \
+	  | grep "^final\|ERROR"
+
+$(EMF)/final/rru.gds: $(EMF)/final/rru.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(EMF)/final/rru.def \
+	  --tech $(KLAYOUT_TECH) --lef $(GDS_LEFS) --gds $(GDS_CELLS) --empty 'fakeram.*' --out $@ \
+	  > $(EMF)/final/rru_gds.log 2>&1 || { tail -20 $(EMF)/final/rru_gds.log; exit 1; }
+	@tail -3 $(EMF)/final/rru_gds.log
+
+$(EMF)/final/rru.png: $(EMF)/final/rru.odb flow/image.tcl
+	IMAGE_DEF=$(EMF)/final/rru.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_TOOL) -no_init -no_splash -exit flow/image.tcl > $(EMF)/final/rru_image.log 2>&1 \
+	  || { tail -20 $(EMF)/final/rru_image.log; exit 1; }
+
+# Hold the final layout's cells to the start and the manifest, count the
+# rerouted nets and list the spares in use
+$(EMF)/final/compare.txt: $(EMF)/final/rru.odb scripts/eco_metal_map.py scripts/base_manifest.py
+	python3 scripts/base_manifest.py check --def $(EMF)/final/rru.def --manifest $(ECO_METAL_MANIFEST)
+	python3 scripts/eco_metal_map.py compare --start $(EMF)/start/rru.def --final $(EMF)/final/rru.def \
+	  --touched $(EMF)/route/touched.txt $(EMF)/pad/touched.txt --out $@.new
+	@mv $@.new $@
+	cat $(EMF)/assign/spares.txt $(EMF)/pad/spares.txt | grep -v "^#" \
+	  | sed '1i # spare role master distance_um start_slack_ps implements' > $(EMF)/final/spares_used.txt
+	@echo "eco-metal: $$(grep -vc '^#' $(EMF)/final/spares_used.txt) spares in use, listed in $(EMF)/final/spares_used.txt"
+
+eco-metal: $(EMF)/final/rru.gds $(EMF)/final/rru.png $(EMF)/final/compare.txt
+	@grep "^cells_\|^nets_" $(EMF)/final/compare.txt
+	@echo "eco-metal: $(EMF)/final holds the layout; timing tables in $(EMF)/connect, route and pad/timing.rst"
