@@ -2,6 +2,7 @@
 """Functional ECO: cones of new and changed registers, for the routed layout."""
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import json
@@ -352,6 +353,8 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="PORT=0 or 1 in functional mode")
     parser.add_argument("--inserted", action="append", default=[], help="outputs that the layout adds, such as scan_out")
     parser.add_argument("--scan-twin", action="append", default=[], help="MASTER=SCAN_MASTER for new registers")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="pattern of the old layout's spare cells, which the patched synthesis lacks")
     parser.add_argument("--changes", required=True, help="edits for the layout, one a line")
     parser.add_argument("--report", required=True, help="figures of the change, JSON")
     args = parser.parse_args()
@@ -371,8 +374,14 @@ def main():
     new_value, new_next = simulate(new, held)
     progress("patched synthesis simulated")
 
-    # compare the registers by name
-    old_registers = old.registers()
+    # compare the registers by name, spare flops aside
+    def spare(name):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare)
+
+    old_registers = {name: index for name, index in old.registers().items() if not spare(name)}
+    if args.spare:
+        spares = sum(1 for master, name, pins in old.instances if spare(name))
+        progress(f"{spares} spare cells of the old layout left out")
     new_registers = new.registers()
     removed = sorted(set(old_registers) - set(new_registers))
     if removed:
@@ -398,7 +407,7 @@ def main():
     buffers = re.compile(r"^(BUF|HB)")
     for net in sorted(old_value, key=lambda n: (n in old.driver and bool(buffers.match(old.instances[old.driver[n][0]][0])), n)):
         signature = old_value[net]
-        if net in old.driver and balanced(signature):
+        if net in old.driver and balanced(signature) and not spare(old.instances[old.driver[net][0]][1]):
             by_function.setdefault(signature, net)
 
     # new registers get a scan master and nets of their own
