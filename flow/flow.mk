@@ -28,6 +28,17 @@ export TAP_CELL_NAME ?= TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE ?= 25
 export SLVT_SHARE_MAX ?= 0.35
 
+# Spare groups: Manhattan reach of a group over the free area (um), the rows above the core's
+# lower edge at which the answer cluster starts (um), the cluster pitch (um), and the objects that
+# place the answer, decision and ring-clock clusters
+export SPARE_FLAVOUR ?= L
+export SPARE_REACH ?= 24
+export SPARE_ANSWER_DEPTH ?= 8
+export SPARE_CLUSTER_PITCH ?= 16
+export SPARE_RING_PINS ?= ring_*_data*
+export SPARE_DECISION_MACROS ?= u_decision.*
+export SPARE_RING_GROUPS ?= 3
+
 # Placement
 export PLACE_DENSITY ?= 0.62
 export PLACE_SEED ?= 1
@@ -59,18 +70,20 @@ export PORT_GATES ?= u_win_in.u_head_gate.u_icg u_win_in.u_spare_gate.u_icg u_pi
   u_pix_in.u_spare_gate.u_icg u_intake.u_slot0_gate.u_icg u_intake.u_slot1_gate.u_icg
 
 # Hold: repair after the tree as well as on the global routes (1) or on the routes alone (0).
-# The data inputs are padded on their own nets first, up to PORT_HOLD_ROUNDS buffers, as long as
+# The data and scan inputs are padded on their own nets first, up to PORT_HOLD_ROUNDS buffers, as long as
 # their setup slack at SS stays above PORT_HOLD_GUARD (ps).
 export HOLD_MARGIN ?= 10
 export CTS_HOLD_REPAIR ?= 0
-export PORT_HOLD_PORTS ?= si_data* ref_tdata* ref_tuser* ref_tlast pix_tdata* pix_tuser* pix_tlast
+export PORT_HOLD_PORTS ?= si_data* ref_tdata* ref_tuser* ref_tlast pix_tdata* pix_tuser* pix_tlast scan_in*
 export PORT_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 export PORT_HOLD_GUARD ?= 60
 export PORT_HOLD_ROUNDS ?= 6
 
 # After detailed routing, pad the endpoints still under this hold margin at FF (ps) in front of
 # their pins, one buffer for each step of the margin missed, where setup keeps the guard (ps).
-export ROUTED_HOLD_MARGIN ?= 6
+# Each sign-off mode named in HOLD_MODES is timed in a run of its own. The margin leaves room for
+# sign-off's extraction, which read the scan inputs' hold 2.4 ps below the flow's in release 1.3.
+export ROUTED_HOLD_MARGIN ?= 9
 export ROUTED_HOLD_STEP ?= 8
 export ROUTED_HOLD_GUARD ?= 20
 
@@ -93,7 +106,7 @@ PYTHON_EXE ?= python3
 IMAGE_TOOL ?= openroad
 ECO_FILE ?=
 
-PLACE_STAGES := floorplan macros pins power taps scan global stitch place
+PLACE_STAGES := floorplan macros pins power taps scan spares global stitch place
 ROUTE_STAGES := cts grt antenna drt hold fill final
 LAYOUT_STAGES := $(PLACE_STAGES) $(ROUTE_STAGES)
 stage_name = $(or $(if $(filter place,$(1)),rru_placed),$(if $(filter final,$(1)),rru),rru_$(1))
@@ -161,14 +174,23 @@ $(eval $(call layout_stage,pins,macros,flow/pins.py))
 $(eval $(call layout_stage,power,pins))
 $(eval $(call layout_stage,taps,power))
 $(eval $(call layout_stage,scan,taps))
-$(eval $(call layout_stage,global,scan))
+$(eval $(call layout_stage,spares,scan,flow/spares.py))
+$(eval $(call layout_stage,global,spares))
 $(eval $(call layout_stage,stitch,global,flow/scan.py))
 $(eval $(call layout_stage,place,stitch))
 $(eval $(call layout_stage,cts,place,flow/scan.py))
 $(eval $(call layout_stage,grt,cts))
 $(eval $(call layout_stage,antenna,grt))
 $(eval $(call layout_stage,drt,antenna))
-$(eval $(call layout_stage,hold,drt))
+# Hold paths of each sign-off mode on the extracted routes, for the routed hold stage
+HOLD_MODES ?= rru_func rru_func_1200 rru_shift rru_shift_1200
+export HOLD_LISTS = $(foreach mode,$(HOLD_MODES),$(FLOW_DIR)/hold/paths_$(mode).txt)
+$(FLOW_DIR)/hold/paths_%.txt: $(call stage_db,drt) flow/hold_paths.tcl flow/setup.tcl constraints/%.sdc \
+  constraints/rru_func_body.sdc constraints/rru_shift_body.sdc
+	mkdir -p $(@D)
+	SDC_FILE=constraints/$*.sdc HOLD_PATHS=$@ $(call PNR_RUN,flow/hold_paths.tcl,$(FLOW_DIR)/hold/paths_$*.log)
+
+$(eval $(call layout_stage,hold,drt,$(HOLD_LISTS)))
 $(eval $(call layout_stage,fill,hold))
 $(eval $(call layout_stage,final,$(FINAL_INPUT)))
 

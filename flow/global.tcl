@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set stage global
-load_stage scan
+load_stage spares
 set block [ord::get_db_block]
 
 # Place once with the guides, then release the lane guide and refine. While
