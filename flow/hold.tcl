@@ -17,23 +17,55 @@ foreach corner {slow fast} {
 }
 report_timing $stage before_repair {slow fast}
 
-# List the endpoints under the margin whose setup can take the delay
+# Take each endpoint's least hold slack over the layout constraints and every
+# sign-off mode, whose lists come from runs of their own. The layout
+# constraints time scan enable free, and the shift modes' clock arrival
+# differs from theirs, so scan inputs read closer there.
 set margin $::env(ROUTED_HOLD_MARGIN)
 set step $::env(ROUTED_HOLD_STEP)
-set fixes {}
-set skipped 0
+set least {}
+set modes {}
 foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 100000 \
                 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  set hold [get_property $path slack]
+  dict set least [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+dict set modes layout [dict size $least]
+foreach list $::env(HOLD_LISTS) {
+  set mode [string map {paths_ {}} [file rootname [file tail $list]]]
+  set count 0
+  set file [open $list]
+  while {[gets $file line] >= 0} {
+    lassign $line name hold
+    if {![dict exists $least $name] || $hold < [dict get $least $name]} {
+      dict set least $name $hold
+    }
+    incr count
+  }
+  close $file
+  dict set modes $mode $count
+}
+dict for {mode count} $modes {
+  puts "hold: $count endpoints under $margin ps in $mode"
+}
+
+# Pad those whose setup under the layout constraints can take the delay
+set fixes {}
+set skipped 0
+dict for {name hold} $least {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    incr skipped
+    puts [format "hold: %s keeps %.1f ps of hold, it is a port" $name $hold]
+    continue
+  }
   set count [expr {int(ceil(($margin - $hold) / $step))}]
   set setup [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1]
   if {[llength $setup] && [get_property [lindex $setup 0] slack] < $::env(ROUTED_HOLD_GUARD) + $count * $step * 2} {
     incr skipped
-    puts [format "hold: %s keeps %.1f ps of hold, its setup slack is too short" [get_full_name $pin] $hold]
+    puts [format "hold: %s keeps %.1f ps of hold, its setup slack is too short" $name $hold]
     continue
   }
-  lappend fixes [list [get_full_name $pin] $count $hold]
+  lappend fixes [list $name $count $hold]
 }
 puts "hold: [llength $fixes] endpoints under $margin ps to pad, $skipped left for want of setup slack"
 
