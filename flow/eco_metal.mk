@@ -36,7 +36,11 @@ ECO_METAL_SDC_DEPS := constraints/rru_func_body.sdc constraints/rru_shift_body.s
 
 # Copy the release layout and hold its base layers to the manifest. The
 # database is copied last, so that a start that differs leaves no target.
-$(EMF)/start/rru.odb: $(ECO_METAL_RELEASE)/rru.odb scripts/base_manifest.py
+# It is named by its absolute path, which no rule of the layout flow makes,
+# so that this stage never rebuilds the release layout.
+ECO_METAL_RELEASE_DB := $(abspath $(ECO_METAL_RELEASE))/rru.odb
+
+$(EMF)/start/rru.odb: $(ECO_METAL_RELEASE_DB) scripts/base_manifest.py
 	@mkdir -p $(@D)
 	@test -f "$(ECO_METAL_MANIFEST)" || { echo "eco-metal: STOP: no base manifest at $(ECO_METAL_MANIFEST)"; exit 1; }
 	cp $(ECO_METAL_RELEASE)/rru.def $(ECO_METAL_RELEASE)/rru.v $(ECO_METAL_RELEASE)/rru.spef $(@D)/
