@@ -39,9 +39,9 @@ mutant-proof: $(FORMAL_DIR)/start_pairs.svh $(FORMAL_DIR)/held_pairs.svh \
 	$(call formal_task,observe,lane 1 valid stuck at 0 against the RTL by bounded search,FAIL)
 	@echo "mutant-proof: mutant 26 changes no output, and the observable mutant was caught"
 
-# Release 1.3 against release 1.2, register by register. The reference is
-# the RTL of the commit tagged v1.2.
-RELEASE_BASE := 9cfa0eb
+# Release 1.4 against release 1.3, register by register. The reference is
+# the RTL of the commit tagged v1.3.
+RELEASE_BASE := 89b8249
 RELEASE_DIR := build/release_equiv
 RELEASE_MODELS := $(addprefix --macro-model ,$(MACRO_MODELS))
 RELEASE_ARGS = --changes formal/release_changes.toml --param LANES=$(LANES) --hold scan_en=0 $(RELEASE_MODELS)
@@ -49,7 +49,7 @@ RELEASE_ARGS = --changes formal/release_changes.toml --param LANES=$(LANES) --ho
 .PHONY: release-equiv release-equiv-bad
 
 $(RELEASE_DIR)/base/files.txt:
-	@echo "release-equiv: release 1.2's RTL from commit $(RELEASE_BASE)"
+	@echo "release-equiv: release 1.3's RTL from commit $(RELEASE_BASE)"
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@git archive $(RELEASE_BASE) rtl design.json | tar -x -C $(@D) \
@@ -57,7 +57,7 @@ $(RELEASE_DIR)/base/files.txt:
 	@python3 -c "import json; print('\n'.join('$(@D)/' + f for f in json.load(open('$(@D)/design.json'))['files']))" > $@
 
 release-equiv: $(RELEASE_DIR)/base/files.txt
-	@echo "release-equiv: the RTL against release 1.2, each clock gate taken as its registers' enable"
+	@echo "release-equiv: the RTL against release 1.3, each clock gate taken as its registers' enable"
 	@printf '%s\n' $(RTL_FILES) > $(RELEASE_DIR)/files.txt
 	python3 scripts/release_equiv.py --ref $< --new $(RELEASE_DIR)/files.txt $(RELEASE_ARGS) --out $(RELEASE_DIR)/proof
 
