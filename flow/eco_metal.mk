@@ -21,6 +21,9 @@ ECO_METAL_GROUPS ?= spare_*
 # neighbours, to the spare that takes it: twice a group's reach
 ECO_METAL_REACH ?= 48
 
+# Loads that a spare may drive before its net is split over spare buffers
+ECO_METAL_FANOUT ?= 12
+
 # Setup margin (ps) of every path through the change, in every mode at both
 # corners, and the hold margin (ps) at FF that the routed change is padded to
 ECO_METAL_SETUP_MARGIN ?= 0
@@ -81,7 +84,8 @@ $(EMF)/probe/probe.txt: $(EMF)/map/mapped.json flow/eco_metal_probe.tcl flow/set
 $(EMF)/assign/edits.txt: $(EMF)/probe/probe.txt scripts/eco_metal_map.py
 	@mkdir -p $(@D)
 	python3 scripts/eco_metal_map.py assign --mapped $(EMF)/map/mapped.json --probe $< \
-	  --reach $(ECO_METAL_REACH) --groups "$(ECO_METAL_GROUPS)" --used $(@D)/spares.txt --edits $@.new
+	  --reach $(ECO_METAL_REACH) --groups "$(ECO_METAL_GROUPS)" --lib $(EMF)/map/*_spares.lib \
+	  --flavour $(SPARE_FLAVOUR) --fanout $(ECO_METAL_FANOUT) --used $(@D)/spares.txt --edits $@.new
 	@mv $@.new $@
 
 # Reconnect the spares, then time each mode on placement estimates

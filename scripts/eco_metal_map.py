@@ -542,6 +542,54 @@ def command_map(args):
 
 DOMAIN_KINDS = {"core_clk": ("core", "answer", "decision"), "ring_clk": ("ring",)}
 
+# Distance (um) that an equivalent form must save to be taken before the type itself
+FORM_PENALTY = 6.0
+
+# Equivalent forms of a type on another spare type, with the spare's other
+# inputs tied: type, then (spare type, {pin of the type: pin of the spare},
+# {tied pin: level}). Each is proved by truth table before use.
+FORMS = {
+    "INVx1": [("NAND2x1", {"A": "A", "Y": "Y"}, {"B": 1}),
+              ("NOR2x1", {"A": "A", "Y": "Y"}, {"B": 0}),
+              ("XOR2x1", {"A": "A", "Y": "Y"}, {"B": 1}),
+              ("AOI22x1", {"A": "A1", "Y": "Y"}, {"A2": 1, "B1": 0, "B2": 0}),
+              ("OAI22x1", {"A": "A1", "Y": "Y"}, {"A2": 0, "B1": 1, "B2": 1})],
+    "NAND2x1": [("AOI22x1", {"A": "A1", "B": "A2", "Y": "Y"}, {"B1": 0, "B2": 0}),
+                ("OAI22x1", {"A": "A1", "B": "B1", "Y": "Y"}, {"A2": 0, "B2": 0})],
+    "NOR2x1": [("OAI22x1", {"A": "A1", "B": "A2", "Y": "Y"}, {"B1": 1, "B2": 1}),
+               ("AOI22x1", {"A": "A1", "B": "B1", "Y": "Y"}, {"A2": 1, "B2": 1})],
+    "BUFx4": [("AO22x1", {"A": "A1", "Y": "Y"}, {"A2": 1, "B1": 0, "B2": 0})],
+}
+
+
+def prove_forms(libs, flavour):
+    """Check each equivalent form against the Liberty functions."""
+    for kind, forms in FORMS.items():
+        original = libs.get(f"{kind}_ASAP7_75t_{flavour}")
+        if original is None:
+            continue
+        for spare_kind, pins, ties in forms:
+            spare = libs.get(f"{spare_kind}_ASAP7_75t_{flavour}")
+            if spare is None:
+                stop(f"no Liberty view of {spare_kind} for the forms of {kind}")
+            inputs = [pin for pin in original.inputs]
+            size = 1 << len(inputs)
+            mask = (1 << size) - 1
+            values = {}
+            for position, pin in enumerate(inputs):
+                block = 1 << position
+                pattern = 0
+                for start in range(0, size, 2 * block):
+                    pattern |= ((1 << block) - 1) << (start + block)
+                values[pin] = pattern & mask
+            output = next(iter(original.outputs))
+            want = compile_function(original.outputs[output])(values, mask)
+            spare_values = {pins[pin]: values[pin] for pin in inputs}
+            spare_values.update({pin: mask if level else 0 for pin, level in ties.items()})
+            have = compile_function(spare.outputs[pins[output]])(spare_values, mask)
+            if want != have or set(spare_values) != set(spare.inputs):
+                stop(f"the form of {kind} on {spare_kind} is not equal to it")
+
 
 def read_probe(path):
     spares = {}
@@ -624,6 +672,10 @@ def command_assign(args):
                     criticality[item["id"]] = min(criticality[item["id"]], criticality[other])
 
     placed = {}
+    by_id = {item["id"]: item for item in items}
+    forms_used = defaultdict(int)
+    libs = read_liberty(args.lib)
+    prove_forms(libs, args.flavour)
 
     def target(item):
         xs, ys = [], []
@@ -665,16 +717,45 @@ def command_assign(args):
                 fits = [spare for spare in pool.values() if spare["role"] == "flop" and spare["kind"] in kinds]
                 label = f"{item['domain']} flop"
             else:
-                fits = [spare for spare in pool.values() if spare["master"] == item["master"]
+                kind = base_master(item["master"])
+                fits = [spare for spare in pool.values() if base_master(spare["master"]) == kind
                         and spare["role"] not in ("flop", "tiehi", "tielo")]
-                label = base_master(item["master"])
-            if not fits:
+                label = kind
+            if not fits and item["kind"] == "flop":
                 stop(f"no free {label} spare is left for {item['id']} (groups {args.groups})")
-            best = min(fits, key=lambda spare: (abs(spare["x"] - place[0]) + abs(spare["y"] - place[1]), spare["name"]))
-            distance = abs(best["x"] - place[0]) + abs(best["y"] - place[1])
+
+            def distance_to(spare):
+                return abs(spare["x"] - place[0]) + abs(spare["y"] - place[1])
+
+            best = min(fits, key=lambda spare: (distance_to(spare), spare["name"])) if fits else None
+            form = None
+            if item["kind"] == "gate":
+                # An equivalent form on a nearer spare wins over the type
+                # itself once it saves more than FORM_PENALTY of distance
+                choices = []
+                for spare_kind, pins_of, ties in FORMS.get(label, []):
+                    for spare in pool.values():
+                        if base_master(spare["master"]) == spare_kind and spare["role"] not in ("flop", "tiehi", "tielo"):
+                            choices.append((distance_to(spare), spare["name"], spare, (spare_kind, pins_of, ties)))
+                if choices:
+                    nearest = min(choices, key=lambda choice: choice[:2])
+                    if best is None or nearest[0] + FORM_PENALTY < distance_to(best):
+                        best, form = nearest[2], nearest[3]
+            if best is None:
+                stop(f"no free {label} spare, nor one of its equivalent forms, is left for {item['id']} "
+                     f"(groups {args.groups})")
+            distance = distance_to(best)
             if distance > args.reach:
-                stop(f"no free {label} spare within {args.reach:g} um of ({place[0]:.1f}, {place[1]:.1f}) "
-                     f"for {item['id']}; the nearest, {best['name']}, is {distance:.1f} um away")
+                stop(f"no free {label} spare, nor one of its equivalent forms, within {args.reach:g} um of "
+                     f"({place[0]:.1f}, {place[1]:.1f}) for {item['id']}; the nearest, {best['name']}, "
+                     f"is {distance:.1f} um away")
+            if form is not None:
+                spare_kind, pins_of, ties = form
+                item["form"] = f"{label} as {spare_kind} with " + ", ".join(
+                    f"{pin} {'high' if level else 'low'}" for pin, level in ties.items())
+                item["pins"] = {pins_of[pin]: net for pin, net in item["pins"].items()}
+                item["pins"].update({pin: f"const:{level}" for pin, level in ties.items()})
+                forms_used[label] += 1
             del pool[best["name"]]
             assignment[item["id"]] = best
             placed[item["id"]] = best
@@ -684,12 +765,134 @@ def command_assign(args):
             stop(f"{len(left)} cells of the change meet no net of the start layout, such as {left[0]['id']}")
         waiting = left
 
+    # Improve the greedy result: move each cell to a nearer free spare of the
+    # same master, or swap it with another cell of that master, while the
+    # distances to the targets, now taken from every neighbour, shrink
+    def spare_distance(item, spare):
+        place = target(item)
+        return abs(spare["x"] - place[0]) + abs(spare["y"] - place[1]) if place else 0.0
+
+    def improve():
+        for _ in range(4):
+            moves = 0
+            for item in order:
+                current = assignment[item["id"]]
+                here = spare_distance(item, current)
+                kinds = DOMAIN_KINDS[item["domain"]] if item["kind"] == "flop" else None
+                for spare in list(pool.values()):
+                    if spare["master"] != current["master"] or spare["role"] in ("tiehi", "tielo"):
+                        continue
+                    if kinds and spare["kind"] not in kinds:
+                        continue
+                    if (spare["role"] == "flop") != (item["kind"] == "flop"):
+                        continue
+                    distance = spare_distance(item, spare)
+                    if distance < here - 0.5:
+                        pool[current["name"]] = current
+                        del pool[spare["name"]]
+                        assignment[item["id"]] = placed[item["id"]] = current = spare
+                        here = distance
+                        moves += 1
+                for other in order:
+                    if other is item or assignment[other["id"]]["master"] != current["master"]:
+                        continue
+                    if other["kind"] != item["kind"] or (kinds and assignment[other["id"]]["kind"] not in kinds):
+                        continue
+                    if other["kind"] == "flop" and current["kind"] not in DOMAIN_KINDS[other["domain"]]:
+                        continue
+                    theirs = assignment[other["id"]]
+                    before = here + spare_distance(other, theirs)
+                    after = spare_distance(item, theirs) + spare_distance(other, current)
+                    if after < before - 0.5:
+                        assignment[item["id"]] = placed[item["id"]] = theirs
+                        assignment[other["id"]] = placed[other["id"]] = current
+                        current = theirs
+                        here = spare_distance(item, current)
+                        moves += 1
+            if not moves:
+                break
+
+    improve()
+    for item in items:
+        item["distance"] = spare_distance(item, assignment[item["id"]])
+        if item["distance"] > args.reach:
+            stop(f"{item['id']} ends {item['distance']:.1f} um from its target, beyond the reach of {args.reach:g} um")
+
+    # Split each net with more loads than the fanout limit over spare
+    # buffers, one a cluster of nearby loads, since the spares drive weakly
+    def load_place(load):
+        kind, key, pin = load
+        if kind == "item":
+            return placed[key]["x"], placed[key]["y"]
+        return places[key]
+
+    loads = defaultdict(list)
+    for item in items:
+        for pin, net in item["pins"].items():
+            if pin not in ("Y", "QN") and not net.startswith("const:"):
+                loads[net].append(("item", item["id"], pin))
+    rewire_nets = {}
+    for index, rewire in enumerate(mapped["rewires"]):
+        key = (db_name(rewire["inst"]), rewire["pin"])
+        rewire_nets[index] = rewire["layout_net"]
+        loads[rewire["layout_net"]].append(("rewire", key, index))
+    buffers = 0
+    buffer_pool = [spare for spare in pool.values() if spare["role"] in ("buffer", "hold")]
+    for net, members_of in sorted(loads.items()):
+        if len(members_of) <= args.fanout:
+            continue
+        clusters = [members_of]
+        while any(len(cluster) > args.fanout for cluster in clusters):
+            cluster = max(clusters, key=len)
+            clusters.remove(cluster)
+            points = [load_place(load) for load in cluster]
+            axis = 0 if max(p[0] for p in points) - min(p[0] for p in points) >= \
+                max(p[1] for p in points) - min(p[1] for p in points) else 1
+            ordered = sorted(cluster, key=lambda load: load_place(load)[axis])
+            clusters += [ordered[:len(ordered) // 2], ordered[len(ordered) // 2:]]
+        for cluster in clusters:
+            points = [load_place(load) for load in cluster]
+            centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            if not buffer_pool:
+                stop(f"no free buffer is left to split the {len(members_of)} loads of {net}")
+            # a BUFx4 within reach before a weaker hold buffer
+            buffer = min(buffer_pool, key=lambda spare: (
+                spare["role"] != "buffer" or abs(spare["x"] - centre[0]) + abs(spare["y"] - centre[1]) > args.reach,
+                abs(spare["x"] - centre[0]) + abs(spare["y"] - centre[1])))
+            distance = abs(buffer["x"] - centre[0]) + abs(buffer["y"] - centre[1])
+            if distance > args.reach:
+                stop(f"no free buffer within {args.reach:g} um of ({centre[0]:.1f}, {centre[1]:.1f}) to split "
+                     f"the {len(members_of)} loads of {net}; the nearest, {buffer['name']}, is {distance:.1f} um away")
+            buffer_pool.remove(buffer)
+            del pool[buffer["name"]]
+            branch = f"eco_metal_fan_{buffers}"
+            buffers += 1
+            item = {"id": f"b{buffers}", "kind": "gate", "master": buffer["master"], "pins": {"A": net, "Y": branch},
+                    "distance": distance, "form": f"buffer of {net}"}
+            items.append(item)
+            order.append(item)
+            assignment[item["id"]] = buffer
+            placed[item["id"]] = buffer
+            criticality[item["id"]] = min(criticality.get(key, math.inf) if kind == "item" else math.inf
+                                          for kind, key, pin in cluster)
+            for kind, key, pin in cluster:
+                if kind == "item":
+                    by_id[key]["pins"][pin] = branch
+                else:
+                    rewire_nets[pin] = branch
+    if buffers:
+        progress(f"{buffers} spare buffers split the nets over {args.fanout} loads")
+        improve()
+        for item in items:
+            item["distance"] = spare_distance(item, assignment[item["id"]])
+
     # nets of the result: the register outputs are the spare flops' own QN nets
-    def resolve(net, near):
+    def resolve(net, near, group=None):
         if net.startswith("stored_n:"):
             return assignment[net[len("stored_n:"):]]["output"]
         if net.startswith("const:"):
-            group = min(groups, key=lambda name: abs(groups[name]["x"] - near[0]) + abs(groups[name]["y"] - near[1]))
+            if group is None:
+                group = min(groups, key=lambda name: abs(groups[name]["x"] - near[0]) + abs(groups[name]["y"] - near[1]))
             return f"{group}_{'high' if net == 'const:1' else 'low'}"
         return net
 
@@ -697,7 +900,7 @@ def command_assign(args):
     created = set()
     for item in items:
         for net in item["pins"].values():
-            if net.startswith("eco_metal_net_") and net not in created:
+            if net.startswith(("eco_metal_net_", "eco_metal_fan_")) and net not in created:
                 created.add(net)
                 edits.append(f"net {net}")
     for item in order:
@@ -707,10 +910,10 @@ def command_assign(args):
             edits.append(f"connect {spare['name']} D {resolve(item['pins']['D'], near)}")
         else:
             for pin, net in item["pins"].items():
-                edits.append(f"connect {spare['name']} {pin} {resolve(net, near)}")
-    for rewire in mapped["rewires"]:
+                edits.append(f"connect {spare['name']} {pin} {resolve(net, near, spare['group'])}")
+    for index, rewire in enumerate(mapped["rewires"]):
         key = (db_name(rewire["inst"]), rewire["pin"])
-        edits.append(f"connect {key[0]} {rewire['pin']} {resolve(rewire['layout_net'], places[key])}")
+        edits.append(f"connect {key[0]} {rewire['pin']} {resolve(rewire_nets[index], places[key])}")
     for name in mapped.get("removed", []):
         place = places[(db_name(name), None)]
         group = min(groups, key=lambda group: abs(groups[group]["x"] - place[0]) + abs(groups[group]["y"] - place[1]))
@@ -722,8 +925,8 @@ def command_assign(args):
     feeds = defaultdict(set)
     for register in mapped["registers"]:
         feeds[register["d_net"]].add(f"D of {register['name']}")
-    for rewire in mapped["rewires"]:
-        feeds[rewire["layout_net"]].add(f"{rewire['pin']} of {rewire['inst']}")
+    for index, rewire in enumerate(mapped["rewires"]):
+        feeds[rewire_nets[index]].add(f"{rewire['pin']} of {rewire['inst']}")
     drivers = {}
     for item in items:
         if item["kind"] == "gate":
@@ -750,7 +953,7 @@ def command_assign(args):
             else:
                 targets = sorted(feeds[item["pins"]["Y"]])
                 shown = ", ".join(targets[:3]) + (f" and {len(targets) - 3} more" if len(targets) > 3 else "")
-                what = f"{base_master(item['master'])} of the cone feeding {shown}"
+                what = f"{item.get('form', base_master(item['master']))} of the cone feeding {shown}"
             out.write(f"{spare['name']} {spare['role']} {spare['master']} {item['distance']:.1f} "
                       f"{slack_text(criticality[item['id']])} {what}\n")
     kinds = defaultdict(int)
@@ -759,6 +962,8 @@ def command_assign(args):
     farthest = max((item["distance"] for item in items), default=0.0)
     progress(f"{len(items)} spares taken: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
              + f"; farthest {farthest:.1f} um from its target")
+    if forms_used:
+        progress("equivalent forms taken: " + ", ".join(f"{count} {kind}" for kind, count in sorted(forms_used.items())))
     progress(f"{len(edits)} edits in {args.edits}")
 
 
@@ -976,6 +1181,9 @@ def main():
     assign.add_argument("--reach", type=float, required=True, help="um, Manhattan, from a cell's target")
     assign.add_argument("--groups", default="spare_*", help="patterns of the groups that may be used")
     assign.add_argument("--edits", required=True)
+    assign.add_argument("--lib", nargs="+", required=True, help="Liberty of the spare types")
+    assign.add_argument("--fanout", type=int, default=12, help="loads a spare may drive before it is buffered")
+    assign.add_argument("--flavour", default="L")
     assign.add_argument("--used", required=True)
     check = commands.add_parser("check")
     check.add_argument("--stage", required=True)
