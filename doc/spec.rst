@@ -472,6 +472,71 @@ Static IR drop is held to 3% per rail with each SRAM counted at 3 mW.
 The core clock tree aims at about 300 ps insertion and 40 ps skew at SS. The SRAMs' clock pins hang on
 the register tree, and the port registers stay within 47 ps of the mean arrival (41 ps at 833 ps).
 
+Spare cells
+-----------
+
+After the chip's full-layer tape-out, a fix that changes only metal and vias keeps the base masks.
+The layout therefore carries spare cells in its base layers from release 1.4 on. A spare group is a
+fixed set of LVT cells whose inputs are tied low by the group's own tie cell, with unconnected
+outputs. A metal-only change moves a spare's inputs from the tie net to its own nets and joins its
+output to a net. Cells are never placed, moved or resized by such a change.
+
+==========  ======  =====================================================================
+Group       Cells   Contents
+==========  ======  =====================================================================
+standard    18      two scan flops, a 2:1 select (AO22 and the inverter of its select),
+                    two NAND2, two NOR2, AOI22, OAI22, XOR2, two inverters, a BUFx4, two
+                    HB2 hold buffers, a high and a low tie
+answer,     27      as standard, but four scan flops, six selects and three XOR2
+decision
+ring        18      as standard, with its flops on ``ring_clk``
+==========  ======  =====================================================================
+
+The kit has no 2:1 mux, so a select is an AO22 fed with the select line and its complement. The
+spares are LVT, because a metal change cannot alter a threshold later, and LVT is unrestricted.
+
+Spare flops are scan flops with D tied low, clocked from leaves of their own clock's tree that no
+clock gate drives. They are stitched into the chains like every other flop (core groups into the
+16 core chains, ring groups into the ring chain), and a spare flop's QN drives only its chain
+successor. A change that uses one connects only D and QN, so neither the tree nor the chains move.
+
+Capacity
+~~~~~~~~
+
+The spares are sized for two kinds of change. The larger is a 16-bit register with a load enable,
+written and read back by the ring at a new address and built as release 1.1 built 0x003. It needs
+17 flops (16 data bits and the registered address select), 16 load selects (a spare flop is
+ungated), 16 read selects in front of the held answer and a few gates of address decode, about 55
+cells near the ring node's answer register. The smaller is a gate or two anywhere in the core,
+with its setup and hold closed. A change beyond that is a base-layer release.
+
+Six answer groups sit in two rows of three, 16 um apart in x and 14 um in y, centred over the ring
+pins and starting 8 um above the core's lower edge, where the answer register is placed. They hold 24 flops and 36 selects
+within about 30 um of it, against the 17 and 32 that the larger case needs. An AOI22 and an
+inverter form a further select in each group. Two decision groups sit east of the decision unit's
+row memories. Three ring groups sit in the lowest rows along the ring pins, because a fix in the
+ring domain needs a register of its own clock.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+Every standard cell of the L lies within 25 um (Manhattan) of a group. The groups outside the
+clusters sit on a diamond grid of reach 24 um: rows are 24 um apart, sites 48 um apart along a row,
+and every other row is shifted by 24 um. Each site covers 2 x 24^2 = 1,152 um2. The 1 um under the
+target covers a cell's centre between the 0.5 um samples of the free area. The free standard-cell
+area of the L (its core less the macros' halos and the notch's keep-out) is 29,810 um2, about 26
+diamonds, but the L's edges, the macros and the notch cut many of them. A grid site is kept where
+at least 30% of its diamond is free. Each point left out of reach then gets a site within reach of
+it, the one that covers most of the points still out of reach. Sites keep 2 um from the halos and
+the core's edge, so that a group sits centred on its site. This gives 28 grid sites and 30 more,
+58 standard groups, and with the 11 cluster groups 69 groups of 1,314 cells, 1.7% of the routed
+cells.
+
+The groups are placed after the scan swap and before global placement, outside the macros' halos
+and the notch, and fixed. Every spare but the flops is ``dont_touch``, so that no repair sizes,
+buffers or uses one. The flops are only fixed, since the clock tree builder connects their clock
+pins.
+
 Timing budget
 -------------
 

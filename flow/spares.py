@@ -32,25 +32,34 @@ def main():
     obstacles = geometry["obstacles"]
     reach = args.reach
 
-    # sample the free area at 1 um
+    # Sample the free area at 0.5 um. A cell's centre then lies within 0.5 um (Manhattan) of a
+    # sample, which the 1 um between the grid's reach and the target covers.
+    step = 0.5
     points = []
-    y = core[1] + 0.5
+    grid = []
+    row = 0
+    y = core[1] + step / 2
     while y < core[3]:
-        x = core[0] + 0.5
+        column = 0
+        x = core[0] + step / 2
         while x < core[2]:
             if not any(inside(x, y, box) for box in obstacles):
                 points.append((x, y))
-            x += 1.0
-        y += 1.0
+                if row % 2 == 0 and column % 2 == 0:
+                    grid.append((x, y))
+            x += step
+            column += 1
+        y += step
+        row += 1
     if not points:
         sys.exit("spares.py: no free area in the core")
-    print("spares.py: %d um2 of free standard-cell area" % len(points))
+    print("spares.py: %.0f um2 of free standard-cell area" % (len(points) * step * step))
 
     # Sites keep clear of the obstacles and the core's edge by half a group, so that a group
     # sits centred on its site and the reach counts from where it really is
     clear = args.clearance
     cleared = [[box[0] - clear, box[1] - clear, box[2] + clear, box[3] + clear] for box in obstacles]
-    candidates = [p for p in points
+    candidates = [p for p in grid
                   if core[0] + clear <= p[0] <= core[2] - clear and core[1] + clear <= p[1] <= core[3] - clear
                   and not any(inside(p[0], p[1], box) for box in cleared)]
 
@@ -73,7 +82,7 @@ def main():
         x = core[0] + reach / 2 + (reach if row % 2 else 0.0)
         while x < core[2] + reach:
             near = [p for p in points if distance(p, (x, y)) <= reach]
-            if len(near) >= args.share * 2 * reach * reach:
+            if len(near) * step * step >= args.share * 2 * reach * reach:
                 site = min(candidates, key=lambda p: distance(p, (x, y)))
                 if all(distance(site, other) > reach / 2 for other in sites[:cluster_count]):
                     sites.append(site)
