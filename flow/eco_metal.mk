@@ -35,7 +35,7 @@ ECO_METAL_MODES ?= rru_func rru_func_1200 rru_shift rru_shift_1200
 EMF := $(ECO_METAL_FLOW)
 ECO_METAL_SDC_DEPS := constraints/rru_func_body.sdc constraints/rru_shift_body.sdc
 
-.PHONY: eco-metal eco-metal-start eco-metal-map eco-metal-connect eco-metal-route eco-metal-trial-manifest
+.PHONY: eco-metal eco-metal-design-1200 eco-metal-start eco-metal-map eco-metal-connect eco-metal-route eco-metal-trial-manifest
 
 # Copy the release layout and hold its base layers to the manifest. The
 # database is copied last, so that a start that differs leaves no target.
@@ -47,17 +47,29 @@ $(EMF)/start/rru.odb: $(ECO_METAL_RELEASE_DB) scripts/base_manifest.py
 	@mkdir -p $(@D)
 	@test -f "$(ECO_METAL_MANIFEST)" || { echo "eco-metal: STOP: no base manifest at $(ECO_METAL_MANIFEST)"; exit 1; }
 	cp $(ECO_METAL_RELEASE)/rru.def $(ECO_METAL_RELEASE)/rru.v $(ECO_METAL_RELEASE)/rru.spef $(@D)/
+	cp $(patsubst %/,%,$(dir $(ECO_METAL_RELEASE)))/floorplan/geometry.tcl $(@D)/
 	@python3 scripts/base_manifest.py check --def $(@D)/rru.def --manifest $(ECO_METAL_MANIFEST) \
 	  || { echo "eco-metal: STOP: the start layout $(ECO_METAL_RELEASE) differs from $(ECO_METAL_MANIFEST)"; \
-	       rm -f $(@D)/rru.*; exit 1; }
+	       rm -f $(@D)/rru.* $(@D)/geometry.tcl; exit 1; }
 	cp $(ECO_METAL_RELEASE)/rru.odb $@
 
 eco-metal-start: $(EMF)/start/rru.odb
 
-# A manifest of the release layout in build/, for trials before the committed one
+# A manifest of the release layout in build/, for trials before the committed
+# one: make eco-metal ECO_METAL_MANIFEST=$(ECO_METAL_TRIAL_MANIFEST)
+ECO_METAL_TRIAL_MANIFEST := $(ECO_METAL_DIR)/rru/trial_base.manifest.gz
+
 eco-metal-trial-manifest:
-	@mkdir -p $(ECO_METAL_DIR)
-	python3 scripts/base_manifest.py write --def $(ECO_METAL_RELEASE)/rru.def --out $(ECO_METAL_DIR)/base.manifest.gz
+	@mkdir -p $(dir $(ECO_METAL_TRIAL_MANIFEST))
+	python3 scripts/base_manifest.py write --def $(ECO_METAL_RELEASE)/rru.def --out $(ECO_METAL_TRIAL_MANIFEST)
+
+# Design file of the patched copy at the 1.2 GHz grade, for its sign-off configuration
+$(ECO_METAL_DIR)/rru/design_1200.json: $(ECO_METAL_DIR)/src/design.json design_1200.json
+	@mkdir -p $(@D)
+	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); d['clocks'] = json.load(open(sys.argv[2]))['clocks']; \
+	  json.dump(d, open(sys.argv[3], 'w'), indent=2)" $^ $@
+
+eco-metal-design-1200: $(ECO_METAL_DIR)/rru/design_1200.json
 
 # Map the cones onto the spare types and prove the result equal
 $(EMF)/map/mapped.json: $(ECO_METAL_CHANGES) $(ECO_METAL_SYNTH) $(EMF)/start/rru.odb scripts/eco_metal_map.py \
@@ -140,7 +152,7 @@ $(EMF)/pad/rru_pad.odb: $(EMF)/pad/edits.txt flow/eco_metal_route.tcl flow/eco_m
 # Final files with the release's final stage, then GDS and picture
 $(EMF)/final/rru.odb: $(EMF)/pad/timing.ok flow/final.tcl flow/setup.tcl
 	@mkdir -p $(@D) $(EMF)/floorplan
-	cp $(ECO_METAL_RELEASE)/../floorplan/geometry.tcl $(EMF)/floorplan/
+	cp $(EMF)/start/geometry.tcl $(EMF)/floorplan/
 	set -o pipefail; FLOW_DIR=$(EMF) FINAL_INPUT=pad $(TIMED) $(@D)/time.txt $(call PNR_RUN,flow/final.tcl,$(@D)/rru.log) \
 	  | grep "^final\|ERROR"
 
