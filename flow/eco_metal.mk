@@ -10,8 +10,8 @@ ECO_METAL_FLOW ?= $(ECO_METAL_DIR)/rru
 ECO_METAL_RELEASE ?= build/rru/final
 ECO_METAL_MANIFEST ?= signoff/rru_base.manifest.gz
 ECO_METAL_SYNTH ?= $(ECO_METAL_DIR)/synth/rru.v
-ECO_METAL_CHANGES ?= $(ECO_METAL_DIR)/change/changes.txt
-ECO_METAL_CONES ?= $(ECO_METAL_DIR)/change/cones.json
+ECO_METAL_CHANGES ?= $(ECO_METAL_FLOW)/cones/changes.txt
+ECO_METAL_CONES ?= $(ECO_METAL_FLOW)/cones/cones.json
 
 # Spare logic types that a cone is mapped onto, and the groups that may give them
 ECO_METAL_TYPES ?= INVx1 NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 AO22x1 BUFx4
@@ -62,6 +62,14 @@ ECO_METAL_TRIAL_MANIFEST := $(ECO_METAL_DIR)/rru/trial_base.manifest.gz
 eco-metal-trial-manifest:
 	@mkdir -p $(dir $(ECO_METAL_TRIAL_MANIFEST))
 	python3 scripts/base_manifest.py write --def $(ECO_METAL_RELEASE)/rru.def --out $(ECO_METAL_TRIAL_MANIFEST)
+
+# List the cones of the change against the start's own netlist, its spares aside
+$(EMF)/cones/changes.txt: $(ECO_METAL_SYNTH) $(EMF)/start/rru.odb scripts/eco_cones.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --old $(EMF)/start/rru.v --new $(ECO_METAL_SYNTH) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --hold scan_en=0 --hold test_mode=0 --inserted scan_out $(addprefix --scan-twin ,$(ECO_TWINS)) \
+	  --spare 'spare_*' --changes $@.new --report $(@D)/cones.json
+	@mv $@.new $@
 
 # Design file of the patched copy at the 1.2 GHz grade, for its sign-off configuration
 $(ECO_METAL_DIR)/rru/design_1200.json: $(ECO_METAL_DIR)/src/design.json design_1200.json
@@ -181,3 +189,46 @@ $(EMF)/final/compare.txt: $(EMF)/final/rru.odb scripts/eco_metal_map.py scripts/
 eco-metal: $(EMF)/final/rru.gds $(EMF)/final/rru.png $(EMF)/final/compare.txt
 	@grep "^cells_\|^nets_" $(EMF)/final/compare.txt
 	@echo "eco-metal: $(EMF)/final holds the layout; timing tables in $(EMF)/connect, route and pad/timing.rst"
+
+# Each stop, provoked once in a folder of its own: a start with one cell
+# moved, spare types that cannot map the cones, a spare list of one group,
+# and a setup margin that no path of the change meets. A target passes only
+# when the stage stops with its message.
+ECO_METAL_STOPS := $(ECO_METAL_DIR)/rru/stops
+ECO_METAL_STOP_NAMES := start map spares timing
+
+.PHONY: eco-metal-stops $(addprefix eco-metal-stop-,$(ECO_METAL_STOP_NAMES))
+
+# $(1) stop, $(2) settings, $(3) target in the stop's flow folder
+define eco_metal_stop
+eco-metal-stop-$(1): $(3)
+	@if $$(MAKE) --no-print-directory ECO_METAL_FLOW=$(ECO_METAL_STOPS)/$(1)/rru $(2) \
+	    $(ECO_METAL_STOPS)/$(1)/rru/$(4) > $(ECO_METAL_STOPS)/$(1)/stop.log 2>&1; then \
+	  echo "eco-metal-stop-$(1): the stage went through, where it must stop"; exit 1; fi
+	@grep "STOP" $(ECO_METAL_STOPS)/$(1)/stop.log \
+	  || { tail -5 $(ECO_METAL_STOPS)/$(1)/stop.log; echo "eco-metal-stop-$(1): failed without its message"; exit 1; }
+	@echo "eco-metal-stop-$(1): stopped as it must, log in $(ECO_METAL_STOPS)/$(1)/stop.log"
+endef
+
+# a copy of the release whose DEF has its first component moved by one site
+$(ECO_METAL_STOPS)/start/release/rru.def: $(ECO_METAL_RELEASE_DB)
+	@rm -rf $(ECO_METAL_STOPS)/start && mkdir -p $(@D) $(ECO_METAL_STOPS)/start/floorplan
+	ln -s $(abspath $(ECO_METAL_RELEASE))/rru.odb $(abspath $(ECO_METAL_RELEASE))/rru.v \
+	  $(abspath $(ECO_METAL_RELEASE))/rru.spef $(@D)/
+	cp $(EMF)/start/geometry.tcl $(ECO_METAL_STOPS)/start/floorplan/
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); at = text.index('\nCOMPONENTS '); \
+	  match = re.compile(r'PLACED \( (\d+) ').search(text, at); \
+	  open(sys.argv[2], 'w').write(text[:match.start(1)] + str(int(match.group(1)) + 54) + text[match.end(1):])" \
+	  $(ECO_METAL_RELEASE)/rru.def $@
+
+# a copy of the main run's start, so that the other stops begin past the manifest
+$(ECO_METAL_STOPS)/%/rru/start/rru.odb: $(EMF)/start/rru.odb
+	@rm -rf $(ECO_METAL_STOPS)/$* && mkdir -p $(ECO_METAL_STOPS)/$*/rru
+	cp -rp $(EMF)/start $(ECO_METAL_STOPS)/$*/rru/
+
+$(eval $(call eco_metal_stop,start,ECO_METAL_RELEASE=$(ECO_METAL_STOPS)/start/release,$(ECO_METAL_STOPS)/start/release/rru.def,start/rru.odb))
+$(eval $(call eco_metal_stop,map,ECO_METAL_TYPES="XOR2x1 INVx1 BUFx4",$(ECO_METAL_STOPS)/map/rru/start/rru.odb,map/mapped.json))
+$(eval $(call eco_metal_stop,spares,ECO_METAL_GROUPS=spare_core_01,$(ECO_METAL_STOPS)/spares/rru/start/rru.odb,assign/edits.txt))
+$(eval $(call eco_metal_stop,timing,ECO_METAL_SETUP_MARGIN=400,$(ECO_METAL_STOPS)/timing/rru/start/rru.odb,connect/timing.ok))
+
+eco-metal-stops: $(addprefix eco-metal-stop-,$(ECO_METAL_STOP_NAMES))

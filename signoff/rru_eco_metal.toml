@@ -41,7 +41,7 @@ max = 0
 # 110 new nets, one at each reconnected output, the QN nets of the 18 flops,
 # the tie nets of the 18 groups whose spares left or joined them, and 67
 # release nets that the cones read or whose rewired D pins left them. The
-# router moved 1 more. At most a tenth more than the 213 may be rerouted.
+# router moved 13 more. At most a tenth more than the 213 may be rerouted.
 [[goal]]
 figure = "nets_rerouted"
 max = 235
