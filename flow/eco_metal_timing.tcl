@@ -9,12 +9,13 @@ set_propagated_clock [all_clocks]
 set_estimates
 set mode [file rootname [file tail $::env(SDC_FILE)]]
 set report_file $::env(ECO_METAL_REPORT)
+set report_base [regsub {\.txt(\.new)?$} $report_file {}]
 
 # Estimate the wires from placement before routing, else extract them
 if {$::env(ECO_METAL_PARASITICS) eq "estimate"} {
   estimate_parasitics -placement
 } else {
-  set spef [file rootname $report_file].spef
+  set spef $report_base.spef
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
   foreach corner {slow fast} {
@@ -116,4 +117,4 @@ foreach path $paths {
 close $out
 puts "eco-metal timing $mode: [dict size $ends] endpoints of the change under $margin ps of hold at FF"
 report_checks -path_delay min_max -through $outputs -format full_clock_expanded -fields {slew cap} \
-  > [file rootname $report_file]_paths.txt
+  > ${report_base}_paths.txt

@@ -2,6 +2,7 @@
 """Metal-only ECO: the change mapped onto spare cells."""
 
 import argparse
+import fnmatch
 import gzip
 import json
 import math
@@ -13,7 +14,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_cones import compile_function, read_liberty, read_netlist  # noqa: E402
+from eco_cones import Netlist, compile_function, read_liberty, read_netlist  # noqa: E402
 
 # An output whose support is wider than this is not proved by truth table
 SUPPORT_MAX = 22
@@ -281,7 +282,6 @@ def command_map(args):
     progress(f"start layout: {len(start_instances)} instances")
     new = None
     if registers:
-        from eco_cones import Netlist
         new = Netlist(args.new, libs, "patched synthesis")
 
     # function of every net that a new cell drives
@@ -625,7 +625,6 @@ def slack_text(value):
 
 
 def command_assign(args):
-    import fnmatch
     with open(args.mapped) as source:
         mapped = json.load(source)
     spares, pins, slack, counts, places = read_probe(args.probe)
@@ -1031,7 +1030,6 @@ def command_check(args):
 
 def command_pad(args):
     spares, _, _, _, _ = read_probe(args.probe)
-    import fnmatch
     taken = set()
     for line in open(args.taken):
         if line.strip() and not line.startswith("#"):
