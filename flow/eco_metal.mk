@@ -37,6 +37,15 @@ ECO_METAL_SDC_DEPS := constraints/rru_func_body.sdc constraints/rru_shift_body.s
 
 .PHONY: eco-metal eco-metal-design-1200 eco-metal-start eco-metal-map eco-metal-connect eco-metal-route eco-metal-trial-manifest
 
+# Apply the patches to a copy of the sources and synthesize it, by the
+# functional ECO's rules in a make of their own with this stage's folder
+ifneq ($(ECO_DIR),$(ECO_METAL_DIR))
+$(ECO_METAL_SYNTH): $(ECO_PATCHES) FORCE
+	@test -n "$(ECO_PATCHES)" || { echo "eco-metal: STOP: no change given, name its patches with ECO_PATCHES"; exit 1; }
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-synth ECO_DIR=$(ECO_METAL_DIR) \
+	  ECO_FLOW=$(ECO_METAL_DIR) ECO_PATCHES="$(ECO_PATCHES)"
+endif
+
 # Copy the release layout and hold its base layers to the manifest. The
 # database is copied last, so that a start that differs leaves no target.
 # It is named by its absolute path, which no rule of the layout flow makes,
