@@ -241,3 +241,28 @@ $(eval $(call eco_metal_stop,spares,ECO_METAL_GROUPS=spare_core_01,$(ECO_METAL_S
 $(eval $(call eco_metal_stop,timing,ECO_METAL_SETUP_MARGIN=400,$(ECO_METAL_STOPS)/timing/rru/start/rru.odb,connect/timing.ok))
 
 eco-metal-stops: $(addprefix eco-metal-stop-,$(ECO_METAL_STOP_NAMES))
+
+# Sign-off of the change at both grades in turn, then the project's own
+# checks on its layout: the floorplan, the base layers against the release's
+# manifest, the scan shift through every chain of its netlist, the reset
+# simulation of the patched sources, and slack and skew at both periods
+ECO_METAL_CONFIGS ?= rru_eco_metal rru_eco_metal_1200
+ECO_METAL_TIMES := $(ECO_METAL_DIR)/signoff_times.txt
+
+.PHONY: eco-metal-signoff eco-metal-own
+
+eco-metal-signoff: eco-metal eco-metal-design-1200
+	@rm -f $(ECO_METAL_TIMES)
+	@status=0; for config in $(ECO_METAL_CONFIGS); do \
+	  python3 scripts/peak_memory.py --out $(ECO_METAL_TIMES) --label $$config -- \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$config $(SIGNOFF_ARGS) || status=1; \
+	done; cat $(ECO_METAL_TIMES); exit $$status
+	$(MAKE) eco-metal-own
+
+eco-metal-own:
+	python3 scripts/check_floorplan.py --def $(EMF)/final/rru.def --platform $(PLATFORM_DIR)
+	$(MAKE) --no-print-directory base-check BASE_DEF=$(EMF)/final/rru.def
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(EMF)/final/rru.v
+	$(MAKE) --no-print-directory DESIGN=$(ECO_METAL_DIR)/src/design.json SYNTH_DIR=$(ECO_METAL_DIR)/synth reset-x
+	$(MAKE) --no-print-directory layout-report layout-report-1200 REPORT_FLOW=$(EMF)
+	@echo "eco-metal-own: the project's own checks passed on the metal-only change"
