@@ -356,3 +356,73 @@ the same kind of review before the layout was changed.
      - No change. A release's own targets stay in the project's configuration, as for release
        1.2, and each review compares them with the plan.
      - sign-off ``goals`` of ``rru_1200`` (``power_mw`` at most 63.8)
+
+Release 1.4 review
+------------------
+
+The plan for release 1.4, spare cells in the base layers and a metal-only ECO stage that uses
+them, had the same kind of review before the layout was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 36
+     - A 25 um reach holds about two standard groups, one at the south edge. A 4-bit register
+       read back at a new address, built as release 1.1 built 0x003, needs 5 flops, 4 load
+       selects (spare flops are ungated) and 4 read selects at the held answer, so the stage runs
+       out of selects at the second bit, and the base masks cannot be mended later.
+     - serious
+     - The capacity is stated: a 16-bit register written and read back by the ring at a new
+       address, and a gate or two anywhere (specification, section Spare cells). Six answer
+       groups of four flops, six selects and three XOR2 sit above the ring pins and two decision
+       groups beside the decision unit. The stage takes equivalent forms before it gives up on a
+       type, and the trial change is that capacity case.
+     - the trial change through ``make eco-metal`` (run 011); ``make spare-check``'s count by
+       kind
+   * - 37
+     - The stage mapped, connected and routed but never timed. A copy of a gated register on a
+       spare flop of an ungated leaf needs about 53 ps of hold at FF and has 35 to 45 ps, and a
+       spare NAND2 at the edge of reach drives 25 um of wire at SS.
+     - serious
+     - The stage times every sign-off mode at SS and FF after mapping and after routing, pads
+       hold with the groups' hold buffers or spare buffers, chooses spares by slack as well as
+       distance, and stops naming a path that cannot close. The trial includes a copy of a gated
+       register.
+     - the trial's timing at both corners in both modes (run 011); its sign-off configurations
+       ``rru_eco_metal`` and ``rru_eco_metal_1200``
+   * - 38
+     - The stage starts from the database that ``make`` rebuilds, and the sign-off's frozen check
+       compares with that rebuild. A rebuild that places one cell a site away passes, yet no
+       longer fits the taped-out base masks.
+     - serious
+     - A manifest of the release layout's base layers is committed (every instance's name,
+       master, origin and orientation, fill and taps included, with the hash of its body). The
+       metal-only stage stops when its start differs from it.
+     - ``make base-check`` in ``make signoff`` and at the start of ``make eco-metal``;
+       ``make base-check-bad`` (one cell moved one site, one manifest line edited)
+   * - 39
+     - Every combinational spare has tied inputs, so its output is constant, which the structure
+       check may report. A spare flop's only output drives the next flop's scan input, so a rule
+       that every spare output is unloaded fails on every spare flop. A change that removes a flop
+       and ties all its inputs cuts its chain.
+     - medium
+     - Combinational spare outputs are left unconnected, so the structure check has no constant
+       output to report and none is allowed by name. A spare flop's QN drives only its chain
+       successor. A removed flop keeps clock, scan enable and chain, and only D is tied.
+     - sign-off ``structure`` on the release layout (run 011); ``make spare-check``; scan shift
+       through every chain of the trial's routed netlist
+   * - 40
+     - Every spare flop was on a ``core_clk`` leaf, so a fix in the ring node that needs a
+       ``ring_clk`` register either stops or takes a core flop, which adds an unsynchronized
+       crossing and fails equivalence on the register's clock.
+     - medium
+     - Three groups along the ring pins hold flops on ``ring_clk`` leaves in the ring chain, and
+       the stage matches flops by clock domain.
+     - ``make spare-check``'s count by clock; the stage's flop matching (``flow/README.rst``,
+       section Metal-only ECO)

@@ -1,13 +1,74 @@
 Cornwallite-RRU integration guide
 =================================
 
-``rru`` is one flat ASAP7 block of 81,163 placed cells and seven SRAMs. ``core_clk`` runs it at
+``rru`` is one flat ASAP7 block of 71,470 routed cells (fill and taps aside) and seven SRAMs. ``core_clk`` runs it at
 941 ps in the 1.0625 GHz chip and at 833 ps in the 1.2 GHz chip, and the slower ``ring_clk`` runs
 the side of the register ring. Its outline is an L, and the notch at the north-east corner is left
 to the reference cache's SRAM column. This guide is for you as the integrator of the chip. It describes the views that you receive and what the top must give
 the block. Figures come from the whole sign-off run of the release layout (run 006, commit
 08d572b), except where a command is named beside them. Those were measured on the release layout
 with that command.
+
+Release 1.4
+-----------
+
+Release 1.4 puts spare cells into the block's base layers, so that a fix after the chip's
+full-layer tape-out can be made in the metal and via layers alone. The RTL, function, outline,
+pins, pin order and LEF are release 1.3's, and both speed grades sign off on the one layout as
+before. The layout itself is new, so take the GDS, netlist, SPEF and the timing models of
+release 1.4 together.
+
+The block holds 69 spare groups of 1,314 LVT cells. Each group's inputs are tied low by its own
+tie cell and its outputs are unconnected, so the spares only draw leakage. Every standard cell of
+the L lies within 25 um of a group (24.1 um at most, ``make spare-check``).
+
+==========  ======  =======================================================================
+Groups      Number  Where, and what each carries
+==========  ======  =======================================================================
+core        58      over the whole L: two scan flops, a 2:1 select, two NAND2, two NOR2,
+                    AOI22, OAI22, XOR2, inverters, a buffer, two hold buffers and two ties
+answer      6       above the ring pins around the ring node's answer register: four flops,
+                    six selects and three XOR2 each
+decision    2       east of the decision unit's row memories, as the answer groups
+ring        3       in the lowest rows along the ring pins, with their flops on ``ring_clk``
+==========  ======  =======================================================================
+
+The spares are sized for two kinds of change: a 16-bit register that the ring writes and reads
+back at a new address, and a gate or two anywhere in the core, each with its timing closed
+(Cornwallite-RRU specification, section Spare cells). The spare flops sit in the scan chains
+like every other flop, 148 of them on ``core_clk`` in the 16 core chains and 6 on ``ring_clk`` in
+the ring chain, so the chains are 1,114 or 1,115 flops long, and a metal change that uses one
+keeps the chains as they are.
+
+After a metal-only change you receive a new GDS that differs from the release's in the metal and
+via layers only, the same LEF, and a new netlist, SPEF and timing models of both grades. The
+change's own sign-off holds it to the release's base layers (the instance names, masters,
+places and orientations of ``signoff/rru_base.manifest.gz``, fill and taps included), pins, pin
+order and outline. A change that needs more cells than the spares near its logic hold, a new
+macro, a pin, another threshold flavour or a cell moved, needs a base-layer release.
+
+The spares move the rest of the layout a little, so the models' arcs move against release 1.3's.
+Of the 144 arcs that ``make views-compare`` compares a corner, 128 moved by more than 5 ps at SS
+and 117 at FF (run 011), alike in both grades' models. The largest moves of each kind:
+
+==================  ==========================  ==========  ==========  ======
+Pin                 Arc                         1.3         1.4         Corner
+==================  ==========================  ==========  ==========  ======
+``dec_ready``       setup, falling              -83.21 ps   1.06 ps     SS
+``pix_tdata[0]``    hold, falling               210.60 ps   128.79 ps   SS
+``dec_valid``       clock to output, rising     527.98 ps   473.14 ps   SS
+``dec_ready``       setup, falling              -67.75 ps   -21.34 ps   FF
+``pix_tdata[0]``    hold, falling               126.00 ps   86.88 ps    FF
+``dec_valid``       clock to output, rising     295.82 ps   268.95 ps   FF
+==================  ==========================  ==========  ==========  ======
+
+The models were checked against the routed block in both grades, 324 of 324 checks passed, with
+the largest arc difference 0.53 ps at SS and 0.31 ps at FF, and the LEF equals release 1.0's
+apart from its first line. Hold at the block's own pins and inside it is met by 6.9 ps or more at
+FF in every mode of both grades, since the routed hold stage now times each sign-off mode. With
+the workload at the typical corner the block draws 55.58 mW at 941 ps and 59.74 mW at 833 ps
+(estimates), of which the spares take 0.20 mW at 941 ps, nearly all in the spare flops' clock
+pins.
 
 Release 1.3
 -----------

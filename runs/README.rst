@@ -194,3 +194,25 @@ cause and the fix. Slack is setup slack at the SS corner unless a column says ot
      - 75,493 (flow)
      - 12,470
      - 010_speed_grade.rst
+   * - 011 first layout with spares (65 groups, 1 um samples), 833 ps
+     - working tree before 837a1b7
+     - GDS, SIGNOFF PASS ``rru_1200``; ``make spare-check`` FAIL (21 cells beyond 25 um)
+     - +23.0 (833 ps)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 76,655 (flow)
+     - n/a
+     - 011_spare_cells.rst
+   * - 011 release 1.4, spares in the base layers
+     - 692edbb
+     - GDS, SIGNOFF PASS ``rru`` and ``rru_1200``, own checks passed with skew at SS open
+     - +20.1 (833 ps), +128.1 (941 ps)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 77,276 (flow)
+     - 12,646
+     - 011_spare_cells.rst
