@@ -62,6 +62,10 @@ $(EMF)/start/rru.odb: $(ECO_METAL_RELEASE_DB) scripts/base_manifest.py
 	       rm -f $(@D)/rru.* $(@D)/geometry.tcl; exit 1; }
 	cp $(ECO_METAL_RELEASE)/rru.odb $@
 
+# With no release layout, stop and say how to build it
+$(ECO_METAL_RELEASE_DB):
+	@echo "eco-metal: STOP: no release layout at $(ECO_METAL_RELEASE); build it first with make layout-final"; exit 1
+
 eco-metal-start: $(EMF)/start/rru.odb
 
 # A manifest of the release layout in build/, for trials before the committed
