@@ -216,3 +216,14 @@ cause and the fix. Slack is setup slack at the SS corner unless a column says ot
      - 77,276 (flow)
      - 12,646
      - 011_spare_cells.rst
+   * - 011 metal-only trial (scratch register, gated copy) on the release layout
+     - a7f1c69
+     - GDS, SIGNOFF PASS ``rru_eco_metal`` and ``rru_eco_metal_1200``; 128 spares, 226 nets rerouted
+     - +20.1 (833 ps), +128.1 (941 ps)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 77,276 (flow)
+     - 12,646
+     - 011_spare_cells.rst
