@@ -72,6 +72,7 @@ module rru_intake
   logic [15:0]            head_mode;
   logic [5:0]             head_qp;
   logic [31:0]            head_vector;
+  logic                   head_enable;
 
   // frame state
   intake_state_e          state;
@@ -86,7 +87,6 @@ module rru_intake
   logic [7:0]             current_row;
   logic                   current_keep;
   logic [1:0]             current_ring;
-  logic                   current_enable;
   logic [5:0]             current_base;
   logic [7:0]             current_width_m1;
   logic [7:0]             current_span;
@@ -247,8 +247,12 @@ module rru_intake
   assign next_in_flight = next_context ? ctx1.in_flight : ctx0.in_flight;
   assign fetched_tile   = frame_bank ? bank1.tiles[current_tile] : bank0.tiles[current_tile];
 
+  // Look up every source record's own tile, since a disabled tile's records may arrive at any
+  // column, also between the records of an open row.
+  assign head_enable = frame_bank ? bank1.tiles[head_tile].enable : bank0.tiles[head_tile].enable;
+
   // decide whether the row is kept and which ring row it takes
-  assign keep = current_enable && ({2'b00, current_row} <= last_needed) &&
+  assign keep = ({2'b00, current_row} <= last_needed) &&
                 (current_row >= current_point) && !current_all;
 
   always_comb begin
@@ -290,7 +294,7 @@ module rru_intake
           if (head_type == 2'd1) begin
             pop = !committed_valid || !next_in_flight;
           end else if (head_type == 2'd0) begin
-            if (!frame_ok) begin
+            if (!frame_ok || !head_enable) begin
               pop = 1'b1;
             end else if (head_x != 8'd0) begin
               pop         = 1'b1;
@@ -336,7 +340,8 @@ module rru_intake
               bind_valid    <= 1'b1;
               state         <= STATE_BIND;
             end
-          end else if (slot_valid[0] && head_type == 2'd0 && frame_ok && head_x == 8'd0) begin
+          end else if (slot_valid[0] && head_type == 2'd0 && frame_ok && head_enable &&
+                       head_x == 8'd0) begin
             state <= STATE_FETCH;
           end
         end
@@ -373,7 +378,8 @@ module rru_intake
   logic row_start_load;
   logic row_start_clk;
 
-  assign row_start_load = state == STATE_RUN && slot_valid[0] && head_type == 2'd0 && head_x == 8'd0;
+  assign row_start_load = state == STATE_RUN && slot_valid[0] && head_type == 2'd0 && head_enable &&
+                          head_x == 8'd0;
 
   rru_clock_gate u_row_start_gate (
     .clk         (clk),
@@ -401,7 +407,6 @@ module rru_intake
   );
 
   always_ff @(posedge fetch_clk) begin
-    current_enable   <= fetched_tile.enable;
     current_base     <= fetched_tile.ring_word_base;
     current_width_m1 <= fetched_tile.src_w_m1;
     current_span     <= fetched_tile.y1 - fetched_tile.y0;
