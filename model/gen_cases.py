@@ -215,8 +215,12 @@ class Segment:
     def record(self, word):
         self.si.append((len(self.ring_ops), word))
 
-    def frame(self, bank, qp, vectors, picture, extra=None, start_spare=0, tail=0, before_tail=None, hold=None):
+    def frame(self, bank, qp, vectors, picture, extra=None, start_spare=0, tail=0, before_tail=None, hold=None,
+              before=None):
         """Append one frame; vectors(tile, sx, sy) gives the SourceRecord fields of a source macroblock.
+
+        extra(tile, row) gives records to append after a source row, and before(tile, row, sx) records to
+        append in front of that source macroblock's own record.
 
         With tail and before_tail, before_tail(first decision of the frame) is called before the
         last tail source rows are appended, so that ring accesses it adds hold those rows back.
@@ -235,6 +239,9 @@ class Segment:
             for sx in range(entry.src_w):
                 if hold and hold[:3] == (number, row, sx):
                     hold[3](first)
+                if before:
+                    for word in before(number, row, sx):
+                        self.record(word)
                 fields = vectors(number, sx, row)
                 self.record(m.SourceRecord(number, sx, row, **fields).encode())
             if extra:
@@ -712,8 +719,92 @@ def counts_post(tables):
     return seg
 
 
+# Disabled tiles in the intake
+
+def intake_bank():
+    # Tile 0 fills the frame with one source column that no output column reads. Tile 5 lies over
+    # the same area on a ring range of its own and is never enabled.
+    return layout(8, 4, 16383,
+                  tile(0, 0, 7, 3, base=0, src_w=9, src_h=5),
+                  None, None, None, None,
+                  tile(0, 0, 7, 3, base=16, src_w=9, src_h=5, enable=0))
+
+
+def intake_vectors(seed, base):
+    """Vectors that step 6 pels across and 4 pels down from column to column, so that a foreign or stale one
+    moves a search centre or a passed vector."""
+
+    def vectors(number, sx, sy):
+        return {"mv_x": base[0] + 24 * sx - 8 * sy + pick(-1, 1, seed, 20, sx, sy),
+                "mv_y": base[1] - 16 * sx + 12 * sy + pick(-1, 1, seed, 21, sx, sy),
+                "mode": mix(seed, 22, sx, sy) & 0xFFFF, "part": (sx + 2 * sy) % 4}
+
+    return vectors
+
+
+def disabled_record(number, sx, sy, intra=0):
+    return m.SourceRecord(number, sx, sy, mv_x=-300 + 20 * sx, mv_y=200 - 24 * sy, part=3, intra=intra,
+                          mode=0xD000 | (sy << 8) | sx).encode()
+
+
+def intake_start(name):
+    seg = Segment("intake", name)
+    bank = intake_bank()
+    seg.write_bank(0, bank)
+    seg.write_lambdas(lambda_table())
+    seg.commit(0)
+
+    # require the same decisions and requests with the disabled tiles' records left out
+    def same_without_disabled(result):
+        kept = [(wait, word) for wait, word in seg.si
+                if word & 3 != 0 or bank.tiles[(word >> 2) & 15].enable]
+        if len(kept) == len(seg.si):
+            raise m.ModelError(f"intake/{name} holds no record of a disabled tile")
+        alone = m.run_segment(seg.tables, seg.ring_ops, kept, seg.pictures, seg.after_reset)[0]
+        if (alone.decisions, alone.requests) != (result.decisions, result.requests):
+            raise m.ModelError(f"intake/{name}: the disabled tiles' records change a decision or a request")
+
+    seg.checks.append(same_without_disabled)
+    return seg
+
+
+def intake_s0():
+    seg = intake_start("s0")
+    bank = intake_bank()
+
+    # one record of tile 5 at column 3 between tile 0's source rows 0 and 1
+    def between_rows(number, row):
+        return [disabled_record(5, 3, 1)] if (number, row) == (0, 0) else []
+
+    seg.frame(bank, 20, intake_vectors(901, (64, -28)), MovingPicture(9001, 8, 4), extra=between_rows)
+
+    # Place records of disabled tiles at column 0 before the first row, as a whole row between two
+    # rows, and inside open rows: at column 0 on a word boundary, at a column that the open word
+    # already holds, and at the last column in front of that column's own record.
+    placements = {(0, 0, 0): [disabled_record(15, 0, 0)],
+                  (0, 1, 0): [disabled_record(5, sx, 2, intra=sx % 2) for sx in range(9)],
+                  (0, 1, 4): [disabled_record(5, 0, 3)],
+                  (0, 2, 6): [disabled_record(5, 4, 3)],
+                  (0, 4, 8): [disabled_record(5, 8, 1)]}
+    seg.frame(bank, 24, intake_vectors(902, (-52, 36)), MovingPicture(9002, 8, 4),
+              before=lambda number, row, sx: placements.get((number, row, sx), []))
+    return seg
+
+
+def intake_s1():
+    seg = intake_start("s1")
+    bank = intake_bank()
+
+    # the first frame of intake/s0, with one record of tile 5 at tile 0's last column after its last row
+    def after_last_row(number, row):
+        return [disabled_record(5, 8, 0)] if (number, row) == (0, 4) else []
+
+    seg.frame(bank, 20, intake_vectors(901, (64, -28)), MovingPicture(9001, 8, 4), extra=after_last_row)
+    return seg
+
+
 SEGMENTS = [basic_s0, workload_s0, frames_s0, ties_s0, predictor_s0, layouts_s0, layouts_s1, reset_pre, reset_post,
-            counts_s0, counts_cut, counts_post, release12_basic]
+            counts_s0, counts_cut, counts_post, release12_basic, intake_s0, intake_s1]
 
 # segments that start from the tables that the segment before them left
 CHAINED = (reset_post, counts_cut, counts_post)
