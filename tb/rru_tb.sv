@@ -913,12 +913,18 @@ module rru_tb;
     if (passed_pairs == 0) fail("the workload has no consecutive passed decisions in an unscaled tile to time");
   endtask
 
-  // the layouts case, then the mosaic of all sixteen tiles after a core reset
+  // the layouts case, then the mosaic of sixteen tiles and the two intake segments, each after a core reset
   task automatic run_layouts();
     play_segment("layouts/s0");
     core_reset_fall();
     core_reset_rise(30);
     play_segment("layouts/s1");
+    core_reset_fall();
+    core_reset_rise(30);
+    play_segment("intake/s0");
+    core_reset_fall();
+    core_reset_rise(30);
+    play_segment("intake/s1");
   endtask
 
   // the rate-term cases, then the median predictor's lone references after a core reset
