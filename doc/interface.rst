@@ -82,8 +82,10 @@ Bits      Field        Frame-start record (type 1)
 ========  ===========  =====================================================================
 
 Records of types 2 and 3 are accepted and ignored. The order rules for source rows are in the
-specification. ``si_ready`` is low while the unit is in reset, while a frame-start record waits for a
-free frame context, and while the next source row waits for its ring row. After a core reset the
+specification. ``si_ready`` is low while the unit is in reset. A frame-start record that waits for a
+free frame context, or the first record of a source row that waits for its ring row, waits at the
+head of the two-record input slice, and ``si_ready`` falls once one more record has been taken. A
+waiting frame-start record binds the tables as they stand in its binding cycle. After a core reset the
 unit takes and discards records until a frame-start record that finds a committed bank.
 
 Fetch requests
@@ -286,8 +288,10 @@ core cycle
 lambda write and frame-start binding in     the frame binds the old lambda
 one core cycle
 table write and its own read in one frame   one frame carries one access, so they never meet
-frame-start record while both contexts      ``si_ready`` stays low until the older frame's last
-are in flight                               decision has been transferred
+frame-start record while both contexts      the record waits at the head of the input slice, one
+are in flight                               more record is taken, and the frame binds once the
+                                            older frame's last decision has been transferred, with
+                                            the committed bank and lambda as they stand then
 flush request and a stream beat in the      the beat is dropped
 cycle of the flush's acceptance
 ==========================================  ========================================================

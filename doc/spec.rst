@@ -189,7 +189,8 @@ received, a release point and a mask of the ring rows it holds.
    only partly overlaps older ones waits until the classifier has passed them.
 2. Source row n of the tile is written to ring row (offset + n) mod 4. Before its first record is
    taken, that ring row must be held by no tile whose range overlaps (the tile's own row n - 4
-   included). Until then ``si_ready`` stays low.
+   included). Until then the record waits at the head of the two-record input slice, and
+   ``si_ready`` falls once one more record has been taken.
 3. A row that no output row reads is accepted and discarded without a ring row. These are the rows
    beyond ((y1 - y0) * r >> 10) + 1, and rows below the tile's release point.
 4. Records of a tile that is not enabled in the frame's layout are accepted and discarded.
@@ -209,13 +210,16 @@ The tables hold two layout banks and the lambda table, in the core clock domain.
 layout into one bank and commits it with a write to the commit register. A frame-start record binds
 the next of two frame contexts to the last committed bank and to lambda and QP at that moment. Every
 ring row state and queue entry carries its context bit, so each stage reads the layout, scales and
-lambda of its own frame. A context is in flight from the acceptance of its frame-start record until
-its last decision has been transferred on ``dec_*``. A frame-start record waits (``si_ready`` low)
-while the next context is still in flight.
+lambda of its own frame. A context is in flight from the binding of its frame-start record until
+its last decision has been transferred on ``dec_*``. While the next context is still in flight, a
+frame-start record waits at the head of the input slice, as a row's first record does under rule 2
+of Record order and the rings. It binds once the older frame's last decision has been transferred,
+taking the tables as they stand in its binding cycle, so a commit or lambda write performed while
+it waits applies to its frame.
 
 A write to a bank is refused when a frame in flight uses it, or when it is the last committed bank,
 because the next frame-start record may bind it at any moment. The host writes the other bank and
-retries once it is free. A lambda write takes effect for frame-start records accepted after it.
+retries once it is free. A lambda write takes effect for frame-start records bound after it.
 
 A core reset keeps the table contents and clears the commit state and both contexts. Frame-start
 records that arrive before the next commit are discarded, with the records of their frame.
