@@ -136,7 +136,8 @@ Decisions
 One 128-bit record leaves on ``dec_*`` for every output macroblock, in raster order. A passed
 macroblock follows the previous decision after at most 4 cycles while ``dec_ready`` is high and the
 queue holds it. In a run of refined macroblocks whose streams answer without stalls, decisions
-follow each other within 260 cycles.
+follow each other within 260 cycles. The figure does not cover the interval before a frame's first
+refined macroblock, which can only be searched once its own window and pixels have arrived.
 
 ========  ===========  =====================================================================
 Bits      Field        Meaning
