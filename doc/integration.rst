@@ -629,7 +629,9 @@ requests, Streams and Integration notes).
 Scan and test mode
 ------------------
 
-Scan replaces every flop except those of the reset synchronizers with an SDFH scan flop. Chains 0 to
+Scan replaces every flop with an SDFH scan flop, except the two flops with asynchronous clear in
+each reset synchronizer, which stay out of the chains. The two plain flops of each synchronizer are
+scan flops in the chains. Chains 0 to
 15 are clocked by ``core_clk`` and chain 16 by ``ring_clk``, and chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. You shift them in the mode ``shift``, with ``scan_en`` and ``test_mode`` high and
 both clocks at 10 ns. Both pins are static within a mode, and the clock gates take ``scan_en`` as

@@ -325,7 +325,9 @@ covers one crossing and its return, and writes the status and read data into the
 access that arrives while the previous crossing has not returned to idle gets the status ``busy`` and
 is not performed. Accesses to one node spaced by 16 ring cycles or more are never busy.
 
-Scan replaces every flop except those of the reset synchronizers with an SDFH scan flop. There are
+Scan replaces every flop with an SDFH scan flop, except the two flops with asynchronous clear in
+each reset synchronizer, which stay out of the chains. The two plain flops of each synchronizer are
+scan flops in the chains. There are
 16 core chains and one ``ring_clk`` chain, with ``scan_en`` buffered as a tree. The core chains are
 balanced, so no core chain holds more than one flop more than another, and their length follows the
 core flop count (1,102 or 1,103 flops in the frozen netlist). The chains are first stitched by
