@@ -125,7 +125,8 @@ Pin                 Arc                         1.2         1.3         Corner
 ==================  ==========================  ==========  ==========  ======
 
 A hold arc of 187 ps at the pin stands for the block's own budget of 0 ps from the mean clock
-arrival (276 ps at SS), so a neighbour that meets the budget of section Port budgets meets it.
+arrival (276 ps at SS on the release 1.3 layout), so a neighbour that meets the budget of section
+Port budgets meets it.
 The models were checked against the routed block in both grades, 324 of 324 checks passed, with
 the largest arc difference 0.49 ps at SS and 0.33 ps at FF.
 
@@ -497,31 +498,46 @@ specification holds the block to 3% per rail with each SRAM counted at 3 mW. Wha
 grid and bumps drop on the way to the straps comes on top of the block's own share, so feed every
 strap and keep the sum within the chip's budget.
 
+Layout figures
+--------------
+
+The figures below change with every layout. They are those of the delivered layout, release 1.4
+(run 011), and the sections that follow refer to them.
+
+=========================================  ==========================================
+Figure                                     Delivered layout
+=========================================  ==========================================
+``core_clk`` mean arrival at SS            257.0 ps
+``core_clk`` mean arrival at FF            not recorded
+port registers from the mean arrival       within 32.1 ps
+core chains 0 to 15                        1,114 or 1,115 flops
+core chains that invert the bit            those of 1,115 flops
+ring chain 16                              850 flops, keeps the bit
+=========================================  ==========================================
+
+The arrivals are counted as the sign-off counts them, from the clock pin driven by the constraints'
+``BUFx2`` cell. For a new layout, the sign-off's ``clocks`` check gives the mean arrival at each
+corner and the port registers' distance from it, and ``python3 scripts/scan_chains.py
+build/rru/final/rru.v`` gives each chain's flops, shift cycles and polarity.
+
 Clocks
 ------
 
-Each clock's tree lies inside the block and starts at its pin. The table gives the arrival of the
-rising edge at the registers, counted from the pin with the pin driven ideally and without derates,
-and the maximum clock tree path of each model (measured on the present layout by ``make views``).
-
-======  ============  ==========  ========  ==========  ==================
-Corner  Clock         earliest    mean      latest      model's tree path
-======  ============  ==========  ========  ==========  ==================
-SS      ``core_clk``  224.5 ps    236.9 ps  255.7 ps    255.7 ps
-FF      ``core_clk``  137.6 ps    148.1 ps  165.4 ps    165.4 ps
-SS      ``ring_clk``  105.2 ps    107.4 ps  109.5 ps    109.5 ps
-FF      ``ring_clk``  64.1 ps     66.6 ps   68.7 ps     68.7 ps
-======  ============  ==========  ========  ==========  ==================
+Each clock's tree lies inside the block and starts at its pin. ``make views`` prints the arrival of
+the rising edge at the registers at both corners (earliest, mean and latest register), counted from
+the pin driven ideally and without derates, and keeps it in ``VIEWS_DIR/work/arcs_flat_ss.txt`` and
+``arcs_flat_ff.txt``. Its mean is earlier than the sign-off's by about the driving cell's delay. It
+also checks that each model's maximum clock tree path lies within its tolerance of the latest
+register's arrival.
 
 The port budgets count from the mean arrival, so balance the top's tree to the mean. A neighbour's
-registers should be clocked 236.9 ps (SS) and 148.1 ps (FF) after ``core_clk`` reaches the block's
-pin. A tree builder that takes the model's clock tree path as the pin's insertion balances to the
-latest register instead, 19 ps (SS) and 17 ps (FF) later than the budgets assume.
+registers should be clocked the mean arrival that ``make views`` prints after ``core_clk`` reaches
+the block's pin. A tree builder that takes the model's clock tree path as the pin's insertion
+balances to the latest register instead, later than the budgets assume by the distance from the mean
+to the latest register.
 
-Run 006 gave 272.3 ps of insertion and 31.1 ps of skew at SS (27.9 ps at FF) in the flow's own
-layout report (``make layout-report``). That report keeps the constraints' ``BUFx2`` driving cell
-on the clock port, which accounts for the 16.6 ps between the two latest arrivals. The skew is the
-same either way.
+The flow's own layout report (``make layout-report``) keeps the driving cell on the clock port as
+well. The skew is the same either way.
 
 Timing models
 -------------
@@ -549,10 +565,9 @@ Port budgets
 
 The constraints give every port a budget against its clock's mean arrival at the block's
 registers. In the views' constraints each budget names a reference register whose clock arrives
-within 1.3 ps of the mean at both corners (measured by ``make views``):
-``u_classifier.d_position[5]$_DFFE_PP_`` for ``core_clk`` and
-``u_ring_node.stage_data[9][2]$_DFF_P_`` for ``ring_clk``. The port registers sit within 9.9 ps
-of the mean (run 006, sign-off clocks), against the specification's 47 ps.
+at about the mean at both corners, and ``make views`` prints that register's arrival beside the mean.
+The port registers sit within the distance from the mean that section Layout figures gives, against
+the specification's 47 ps.
 
 The budgets of the 1.0625 GHz grade's functional mode are these (section Release 1.3 gives the
 1.2 GHz grade's). An input's budget is its latest arrival after the
@@ -577,9 +592,9 @@ register ring          ``ring_in_valid``, ``ring_in_data``,    ``ring_out_valid`
 
 The ring ports count from ``ring_clk`` (5.0 ns) and all others from ``core_clk`` (941 ps). Every
 minimum budget is 0, so an input must hold until the mean clock arrival. Setup uncertainty is 28 ps
-and hold uncertainty 8 ps. Measured from the clock at the block's pin, add the mean arrival to each
-budget, for example 420 + 236.9 ps for ``si_data`` at SS. In the shift mode both clocks run at 10 ns
-and every port has 2.0 ns.
+and hold uncertainty 8 ps. Measured from the clock at the block's pin, add the mean arrival that
+``make views`` prints (section Clocks) to each budget, for example to the 420 ps of ``si_data`` at
+SS. In the shift mode both clocks run at 10 ns and every port has 2.0 ns.
 
 The reset pins have no budget against a clock. Each must reach its synchronizer within one core
 period (941 ps), and no hold check applies to them. Paths between the two clocks are held to 941 ps
@@ -636,17 +651,9 @@ scan flops in the chains. Chains 0 to
 ``scan_out[k]``. You shift them in the mode ``shift``, with ``scan_en`` and ``test_mode`` high and
 both clocks at 10 ns. Both pins are static within a mode, and the clock gates take ``scan_en`` as
 their test enable. The core chains are stitched by clock leaf once the clock tree is built, so
-most neighbours in a chain share a leaf (648 hops between leaves in the 16 core chains). The
-lengths below were measured with ``python3 scripts/scan_chains.py build/rru/final/rru.v``.
-
-=======  ====================================  ===================  =========================
-Chains   Flops                                 Shift cycles         Polarity
-=======  ====================================  ===================  =========================
-0 to 15  1,102, and 1,103 in chains 4 and 11   one more than flops  chains 4 and 11 invert
-16       844                                   845                  keeps the bit
-=======  ====================================  ===================  =========================
-
-The core chains' length follows the core flop count (17,634 flops in 16 balanced chains).
+most neighbours in a chain share a leaf. The core chains are balanced, so their length follows the
+core flop count. Every chain shifts in one cycle more than its flops, and section Layout figures
+gives each chain's length and polarity.
 
 Routing over the block
 ----------------------
