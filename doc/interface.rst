@@ -308,3 +308,5 @@ Integration notes
 * Space ring accesses to one node by 16 ring cycles, or retry on busy.
 * Keep ring bases multiples of 4, ranges within column 255, and ranges disjoint for tiles that share
   output rows.
+* A tile's rectangle may reach beyond the frame. At the end of the frame's last output row the
+  classifier releases every tile's rows, and the unit discards the frame's later rows.

@@ -193,11 +193,15 @@ received, a release point and a mask of the ring rows it holds.
    ``si_ready`` falls once one more record has been taken.
 3. A row that no output row reads is accepted and discarded without a ring row. These are the rows
    beyond ((y1 - y0) * r >> 10) + 1, and rows below the tile's release point.
-4. Records of a tile that is not enabled in the frame's layout are accepted and discarded.
+4. Records of a tile that is not enabled in the frame's layout are accepted and discarded wherever
+   they arrive, at any column, as whole rows or single records, also between the records of another
+   tile's row.
 5. Words are written whole. The intake collects four records (two for a mode word) and writes the
    partly filled last word at the end of each source row.
 6. At the end of every output row Y the classifier releases, for each enabled tile with y0 <= Y <= y1,
-   the rows below ((Y + 1 - y0) * r) >> 10, and all of the tile's rows when Y = y1.
+   the rows below ((Y + 1 - y0) * r) >> 10, and all of the tile's rows when Y = y1. A tile's
+   rectangle may reach beyond the frame. At the end of the frame's last output row the classifier
+   releases every tile's rows, and later rows of the frame are discarded.
 
 The classifier waits before an owned macroblock until rows sy and, when it exists, sy + 1 of its tile
 have been received. With s at least 0.5 the next output row needs at most two new source rows, so
