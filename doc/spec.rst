@@ -225,8 +225,10 @@ A write to a bank is refused when a frame in flight uses it, or when it is the l
 because the next frame-start record may bind it at any moment. The host writes the other bank and
 retries once it is free. A lambda write takes effect for frame-start records bound after it.
 
-A core reset keeps the table contents and clears the commit state and both contexts. Frame-start
-records that arrive before the next commit are discarded, with the records of their frame.
+A core reset keeps the table contents and clears the commit state and both contexts, so no bank
+counts as committed and both banks can be written. Frame-start records that arrive before the next
+commit are discarded, with the records of their frame. The first frame after a core reset takes
+context 0.
 
 Release 1.1 adds the frame counts at 0x003 (see the interface description). The decision unit
 registers a one-cycle pulse for each transferred record with ``refined`` set, beside its pulse for
