@@ -266,7 +266,8 @@ adder-tree stages; accumulate. The cost sum and its saturation are registered be
 compare with the held best, and the update of best cost, vector and number, take one cycle.
 
 Requests for a refined macroblock's window and pixels go out when the classifier marks it, within two
-window slots and eight pixel slots. The queue's 32 entries cover 128 cycles of passed macroblocks, so
+window slots and eight pixel slots. A macroblock's pixel request follows its window request, so
+both wait for a free window slot. The queue's 32 entries cover 128 cycles of passed macroblocks, so
 a refined macroblock that follows a long passed run still meets the 260-cycle figure while the
 reference cache and the pixel source answer within 64 cycles. That response time is an integration
 requirement.
