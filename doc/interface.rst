@@ -191,10 +191,12 @@ Code    Status          Meaning
 2       busy            the previous crossing has not returned to idle; not performed
 3       core reset      the core is in reset, or the crossing met a core reset
 4       refused         write to a bank in use or to the last committed bank; not performed
-5       bad address     no register at that address; not performed, read data 0
+5       bad address     no register at that address, also inside a bank that would refuse the
+                        write; not performed, read data 0
 ======  ==============  ======================================================================
 
-The node changes only the data (on a read) and status fields of the frame it performs. Other frames
+The node changes only the data (on a read) and status fields of the frame it performs. A frame
+answered busy or core reset keeps its data field. Other frames
 pass unchanged apart from the hop count. A read returns the register's value at the moment the core
 domain performs it. Accesses spaced by 16 ring cycles or more are never busy.
 
