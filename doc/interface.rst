@@ -125,7 +125,8 @@ are mb_y. The unit takes answers in order and writes each into its buffer slot. 
 is still written and sets the sticky stream-error bit of the status register.
 
 After a core reset the unit drops every beat of a stream (ready high, data discarded) until its flush
-request has been accepted, including beats transferred in the cycle of the acceptance.
+request has been accepted, including beats transferred in the cycle of the acceptance. Dropped beats
+are not compared and set no stream error.
 
 ``ref_tready`` and ``pix_tready`` fall when the buffer slot that the next beat needs is still in use,
 and for a cycle when the search reads the buffer in the cycle that a write would need.
@@ -297,6 +298,8 @@ are in flight                               more record is taken, and the frame 
                                             the committed bank and lambda as they stand then
 flush request and a stream beat in the      the beat is dropped
 cycle of the flush's acceptance
+stream error and a clear of it in one core  the bit stays set
+cycle
 ==========================================  ========================================================
 
 Integration notes
