@@ -628,8 +628,9 @@ Neighbours
 The block relies on its neighbours for the following (Cornwallite-RRU interface, sections Fetch
 requests, Streams and Integration notes).
 
-* The reference cache and the pixel source answer each request in request order and within 64
-  cycles. A window answer is 32 beats on ``ref_*`` and a pixel answer 16 beats on ``pix_*``, with
+* The reference cache and the pixel source answer each request in request order, with the first
+  beat within 64 cycles of the request and the other beats following without gaps. A window answer
+  is 32 beats on ``ref_*`` and a pixel answer 16 beats on ``pix_*``, with
   ``tlast`` on the last beat and the macroblock address in ``tuser``. Slower answers keep the block
   working but lose the throughput of 260 cycles per refined macroblock.
 * The request router accepts a flush request (``req_ready`` high) only once every earlier answer of

@@ -110,7 +110,8 @@ The window origin is c - 6 on each axis, where c is the search centre. Fields th
 use are zero.
 
 The reference cache answers window requests and the pixel source answers pixel requests, each in
-request order, and each within 64 cycles for the refined throughput to hold. A flush request is
+request order. The refined throughput of 260 cycles holds when the first beat of each answer comes
+within 64 cycles of its request and the answer's beats follow without gaps. A flush request is
 accepted (``req_ready`` high) only once every answer to earlier requests of its stream has been
 transferred. The integrator's request router holds ``req_ready`` low until then.
 
@@ -305,8 +306,8 @@ cycle
 Integration notes
 -----------------
 
-* Answer every fetch request within 64 cycles, in order for each stream, and accept a flush only after
-  the earlier answers of its stream.
+* Send the first beat of every fetch answer within 64 cycles of its request and the rest without gaps,
+  in order for each stream, and accept a flush only after the earlier answers of its stream.
 * Write a bank whole, commit it, and then write the other bank for the next change. Poll the status
   register for the bank in use before writing.
 * After a core reset, commit a bank again before the next frame-start record.

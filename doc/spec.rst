@@ -269,8 +269,8 @@ Requests for a refined macroblock's window and pixels go out when the classifier
 window slots and eight pixel slots. A macroblock's pixel request follows its window request, so
 both wait for a free window slot. The queue's 32 entries cover 128 cycles of passed macroblocks, so
 a refined macroblock that follows a long passed run still meets the 260-cycle figure while the
-reference cache and the pixel source answer within 64 cycles. That response time is an integration
-requirement.
+first beat of each answer comes within 64 cycles of its request and the beats follow without gaps.
+That response time is an integration requirement.
 
 Clocks, resets and modes
 ------------------------
