@@ -318,6 +318,9 @@ every earlier answer has been transferred, and the unit drops every beat of a st
 has been accepted. It sends no other request until both have been. The side-information link drops
 records until a frame-start record that finds a committed bank. A ring access that reaches the node
 while the core is in reset, or whose crossing meets a core reset, returns the status ``core reset``.
+The node sees the core's domain reset through two ``ring_clk`` flops, and that reset is released on
+the fourth ``core_clk`` edge after ``core_rst_n`` rises, so an access that enters the node up to two
+``ring_clk`` cycles after that edge can still return ``core reset``.
 Whether a write that met a core reset took effect is undefined, and the host repeats it.
 
 A ring reset alone clears the ring pipeline, so frames inside the node are lost and ``ring_out_valid``
