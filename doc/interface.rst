@@ -82,8 +82,10 @@ Bits      Field        Frame-start record (type 1)
 ========  ===========  =====================================================================
 
 Records of types 2 and 3 are accepted and ignored. The order rules for source rows are in the
-specification. ``si_ready`` is low while the unit is in reset, while a frame-start record waits for a
-free frame context, and while the next source row waits for its ring row. After a core reset the
+specification. ``si_ready`` is low while the unit is in reset. A frame-start record that waits for a
+free frame context, or the first record of a source row that waits for its ring row, waits at the
+head of the two-record input slice, and ``si_ready`` falls once one more record has been taken. A
+waiting frame-start record binds the tables as they stand in its binding cycle. After a core reset the
 unit takes and discards records until a frame-start record that finds a committed bank.
 
 Fetch requests
@@ -108,7 +110,8 @@ The window origin is c - 6 on each axis, where c is the search centre. Fields th
 use are zero.
 
 The reference cache answers window requests and the pixel source answers pixel requests, each in
-request order, and each within 64 cycles for the refined throughput to hold. A flush request is
+request order. The refined throughput of 260 cycles holds when the first beat of each answer comes
+within 64 cycles of its request and the answer's beats follow without gaps. A flush request is
 accepted (``req_ready`` high) only once every answer to earlier requests of its stream has been
 transferred. The integrator's request router holds ``req_ready`` low until then.
 
@@ -123,7 +126,8 @@ are mb_y. The unit takes answers in order and writes each into its buffer slot. 
 is still written and sets the sticky stream-error bit of the status register.
 
 After a core reset the unit drops every beat of a stream (ready high, data discarded) until its flush
-request has been accepted, including beats transferred in the cycle of the acceptance.
+request has been accepted, including beats transferred in the cycle of the acceptance. Dropped beats
+are not compared and set no stream error.
 
 ``ref_tready`` and ``pix_tready`` fall when the buffer slot that the next beat needs is still in use,
 and for a cycle when the search reads the buffer in the cycle that a write would need.
@@ -134,7 +138,8 @@ Decisions
 One 128-bit record leaves on ``dec_*`` for every output macroblock, in raster order. A passed
 macroblock follows the previous decision after at most 4 cycles while ``dec_ready`` is high and the
 queue holds it. In a run of refined macroblocks whose streams answer without stalls, decisions
-follow each other within 260 cycles.
+follow each other within 260 cycles. The figure does not cover the interval before a frame's first
+refined macroblock, which can only be searched once its own window and pixels have arrived.
 
 ========  ===========  =====================================================================
 Bits      Field        Meaning
@@ -188,10 +193,12 @@ Code    Status          Meaning
 2       busy            the previous crossing has not returned to idle; not performed
 3       core reset      the core is in reset, or the crossing met a core reset
 4       refused         write to a bank in use or to the last committed bank; not performed
-5       bad address     no register at that address; not performed, read data 0
+5       bad address     no register at that address, also inside a bank that would refuse the
+                        write; not performed, read data 0
 ======  ==============  ======================================================================
 
-The node changes only the data (on a read) and status fields of the frame it performs. Other frames
+The node changes only the data (on a read) and status fields of the frame it performs. A frame
+answered busy or core reset keeps its data field. Other frames
 pass unchanged apart from the hop count. A read returns the register's value at the moment the core
 domain performs it. Accesses spaced by 16 ring cycles or more are never busy.
 
@@ -286,20 +293,26 @@ core cycle
 lambda write and frame-start binding in     the frame binds the old lambda
 one core cycle
 table write and its own read in one frame   one frame carries one access, so they never meet
-frame-start record while both contexts      ``si_ready`` stays low until the older frame's last
-are in flight                               decision has been transferred
+frame-start record while both contexts      the record waits at the head of the input slice, one
+are in flight                               more record is taken, and the frame binds once the
+                                            older frame's last decision has been transferred, with
+                                            the committed bank and lambda as they stand then
 flush request and a stream beat in the      the beat is dropped
 cycle of the flush's acceptance
+stream error and a clear of it in one core  the bit stays set
+cycle
 ==========================================  ========================================================
 
 Integration notes
 -----------------
 
-* Answer every fetch request within 64 cycles, in order for each stream, and accept a flush only after
-  the earlier answers of its stream.
+* Send the first beat of every fetch answer within 64 cycles of its request and the rest without gaps,
+  in order for each stream, and accept a flush only after the earlier answers of its stream.
 * Write a bank whole, commit it, and then write the other bank for the next change. Poll the status
   register for the bank in use before writing.
 * After a core reset, commit a bank again before the next frame-start record.
 * Space ring accesses to one node by 16 ring cycles, or retry on busy.
 * Keep ring bases multiples of 4, ranges within column 255, and ranges disjoint for tiles that share
   output rows.
+* A tile's rectangle may reach beyond the frame. At the end of the frame's last output row the
+  classifier releases every tile's rows, and the unit discards the frame's later rows.

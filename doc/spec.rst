@@ -189,14 +189,19 @@ received, a release point and a mask of the ring rows it holds.
    only partly overlaps older ones waits until the classifier has passed them.
 2. Source row n of the tile is written to ring row (offset + n) mod 4. Before its first record is
    taken, that ring row must be held by no tile whose range overlaps (the tile's own row n - 4
-   included). Until then ``si_ready`` stays low.
+   included). Until then the record waits at the head of the two-record input slice, and
+   ``si_ready`` falls once one more record has been taken.
 3. A row that no output row reads is accepted and discarded without a ring row. These are the rows
    beyond ((y1 - y0) * r >> 10) + 1, and rows below the tile's release point.
-4. Records of a tile that is not enabled in the frame's layout are accepted and discarded.
+4. Records of a tile that is not enabled in the frame's layout are accepted and discarded wherever
+   they arrive, at any column, as whole rows or single records, also between the records of another
+   tile's row.
 5. Words are written whole. The intake collects four records (two for a mode word) and writes the
    partly filled last word at the end of each source row.
 6. At the end of every output row Y the classifier releases, for each enabled tile with y0 <= Y <= y1,
-   the rows below ((Y + 1 - y0) * r) >> 10, and all of the tile's rows when Y = y1.
+   the rows below ((Y + 1 - y0) * r) >> 10, and all of the tile's rows when Y = y1. A tile's
+   rectangle may reach beyond the frame. At the end of the frame's last output row the classifier
+   releases every tile's rows, and later rows of the frame are discarded.
 
 The classifier waits before an owned macroblock until rows sy and, when it exists, sy + 1 of its tile
 have been received. With s at least 0.5 the next output row needs at most two new source rows, so
@@ -209,16 +214,21 @@ The tables hold two layout banks and the lambda table, in the core clock domain.
 layout into one bank and commits it with a write to the commit register. A frame-start record binds
 the next of two frame contexts to the last committed bank and to lambda and QP at that moment. Every
 ring row state and queue entry carries its context bit, so each stage reads the layout, scales and
-lambda of its own frame. A context is in flight from the acceptance of its frame-start record until
-its last decision has been transferred on ``dec_*``. A frame-start record waits (``si_ready`` low)
-while the next context is still in flight.
+lambda of its own frame. A context is in flight from the binding of its frame-start record until
+its last decision has been transferred on ``dec_*``. While the next context is still in flight, a
+frame-start record waits at the head of the input slice, as a row's first record does under rule 2
+of Record order and the rings. It binds once the older frame's last decision has been transferred,
+taking the tables as they stand in its binding cycle, so a commit or lambda write performed while
+it waits applies to its frame.
 
 A write to a bank is refused when a frame in flight uses it, or when it is the last committed bank,
 because the next frame-start record may bind it at any moment. The host writes the other bank and
-retries once it is free. A lambda write takes effect for frame-start records accepted after it.
+retries once it is free. A lambda write takes effect for frame-start records bound after it.
 
-A core reset keeps the table contents and clears the commit state and both contexts. Frame-start
-records that arrive before the next commit are discarded, with the records of their frame.
+A core reset keeps the table contents and clears the commit state and both contexts, so no bank
+counts as committed and both banks can be written. Frame-start records that arrive before the next
+commit are discarded, with the records of their frame. The first frame after a core reset takes
+context 0.
 
 Release 1.1 adds the frame counts at 0x003 (see the interface description). The decision unit
 registers a one-cycle pulse for each transferred record with ``refined`` set, beside its pulse for
@@ -256,10 +266,11 @@ adder-tree stages; accumulate. The cost sum and its saturation are registered be
 compare with the held best, and the update of best cost, vector and number, take one cycle.
 
 Requests for a refined macroblock's window and pixels go out when the classifier marks it, within two
-window slots and eight pixel slots. The queue's 32 entries cover 128 cycles of passed macroblocks, so
+window slots and eight pixel slots. A macroblock's pixel request follows its window request, so
+both wait for a free window slot. The queue's 32 entries cover 128 cycles of passed macroblocks, so
 a refined macroblock that follows a long passed run still meets the 260-cycle figure while the
-reference cache and the pixel source answer within 64 cycles. That response time is an integration
-requirement.
+first beat of each answer comes within 64 cycles of its request and the beats follow without gaps.
+That response time is an integration requirement.
 
 Clocks, resets and modes
 ------------------------
@@ -307,6 +318,9 @@ every earlier answer has been transferred, and the unit drops every beat of a st
 has been accepted. It sends no other request until both have been. The side-information link drops
 records until a frame-start record that finds a committed bank. A ring access that reaches the node
 while the core is in reset, or whose crossing meets a core reset, returns the status ``core reset``.
+The node sees the core's domain reset through two ``ring_clk`` flops, and that reset is released on
+the fourth ``core_clk`` edge after ``core_rst_n`` rises, so an access that enters the node up to two
+``ring_clk`` cycles after that edge can still return ``core reset``.
 Whether a write that met a core reset took effect is undefined, and the host repeats it.
 
 A ring reset alone clears the ring pipeline, so frames inside the node are lost and ``ring_out_valid``
@@ -321,7 +335,9 @@ covers one crossing and its return, and writes the status and read data into the
 access that arrives while the previous crossing has not returned to idle gets the status ``busy`` and
 is not performed. Accesses to one node spaced by 16 ring cycles or more are never busy.
 
-Scan replaces every flop except those of the reset synchronizers with an SDFH scan flop. There are
+Scan replaces every flop with an SDFH scan flop, except the two flops with asynchronous clear in
+each reset synchronizer, which stay out of the chains. The two plain flops of each synchronizer are
+scan flops in the chains. There are
 16 core chains and one ``ring_clk`` chain, with ``scan_en`` buffered as a tree. The core chains are
 balanced, so no core chain holds more than one flop more than another, and their length follows the
 core flop count (1,102 or 1,103 flops in the frozen netlist). The chains are first stitched by
