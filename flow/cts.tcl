@@ -129,48 +129,138 @@ dict for {pin net_name} $sram_pins {
 global_connect
 detailed_placement
 
-# Clock the gates of the input-port registers PORT_GATE_LEVELS tree levels
-# higher, through a buffer of their own (PORT_GATE_BUFFER). Data from the
-# pins counts from the mean clock arrival with no minimum delay, and a gated
-# port register below a leaf buffer is clocked 25 to 30 ps after the mean,
-# which cost it two or three hold buffers a bit. One level up with no buffer
-# clocked the heads 28 ps ahead of the mean and widened the skew at SS to
-# 47 ps; with the buffer they lie within 12 ps of the mean.
+# Clock the gates of the input-port registers from the tree point that
+# brings their registers PORT_GATE_LEAD ps ahead of the mean arrival. Data
+# from the pins counts from the mean with no minimum delay, so a port
+# register clocked after the mean costs hold buffers, and one clocked far
+# ahead of it widens the skew and the port budgets. A fixed move of one level
+# fails where the tree builder has put a gate on a buffer of its own below a
+# leaf: one slot gate then landed a level higher than the other and its
+# registers 49 ps ahead of the mean. So each gate tries its own net and the
+# nets up to PORT_GATE_MAX_LEVELS above it, each directly and through a
+# buffer of its own (PORT_GATE_BUFFER), and keeps the one whose registers'
+# mean arrival at the slow corner lies nearest the aim.
+
+# find the registers below a gate, through its tree buffers
+proc gated_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend registers {*}[gated_registers [[$inst findITerm Y] getNet]]
+    } else {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+# map each register to its clock pin and take the mean arrival
+set clock_pins {}
+foreach clock_pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  set inst [sta::sta_to_db_inst [$clock_pin instance]]
+  if {![[$inst getMaster] isBlock]} {
+    dict set clock_pins $inst $clock_pin
+  }
+}
+
+proc mean_arrival {insts} {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr {$sum + [get_property [dict get $::clock_pins $inst] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $insts]}]
+}
+
+estimate_parasitics -placement
+set clock_mean [mean_arrival [dict keys $clock_pins]]
+set aim [expr {$clock_mean - $::env(PORT_GATE_LEAD)}]
+puts [format "cts: mean register arrival %.1f ps, port registers aimed at %.1f ps" $clock_mean $aim]
+
+set buffer_master [[ord::get_db] findMaster $::env(PORT_GATE_BUFFER)]
+set count 0
 foreach name $::env(PORT_GATES) {
   set gate [$block findInst $name]
   if {$gate eq "NULL"} {
     fail "no clock gate $name"
   }
   set pin [$gate findITerm CLK]
-  set net [$pin getNet]
-  for {set level 0} {$level < $::env(PORT_GATE_LEVELS)} {incr level} {
+  set leaf_net [$pin getNet]
+  set registers [gated_registers [[$gate findITerm GCLK] getNet]]
+  if {[llength $registers] == 0} {
+    fail "$name clocks no register"
+  }
+
+  # list the tree nets above the gate
+  set nets [list $leaf_net]
+  set net $leaf_net
+  for {set level 0} {$level < $::env(PORT_GATE_MAX_LEVELS)} {incr level} {
     set driver [tree_driver $net]
     if {$driver eq "NULL"} {
-      fail "$name is not clocked by a tree buffer"
+      break
     }
     set net [[$driver findITerm A] getNet]
+    lappend nets $net
   }
-  set leaf_net [$pin getNet]
+
+  # a buffer of the gate's own, beside it, for the buffered tries
+  set buffer [odb::dbInst_create $block $buffer_master port_gate_buffer_$count]
+  set buffered [odb::dbNet_create $block port_gate_clock_$count]
+  $buffered setSigType CLOCK
+  [$buffer findITerm Y] connect $buffered
+  lassign [$gate getLocation] gate_x gate_y
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+
+  # time each try at the slow corner
+  set best {}
+  foreach net $nets {
+    foreach through_buffer {0 1} {
+      $pin disconnect
+      if {$through_buffer} {
+        [$buffer findITerm A] connect $net
+        $pin connect $buffered
+      } else {
+        $pin connect $net
+      }
+      estimate_parasitics -placement
+      set arrival [mean_arrival $registers]
+      [$buffer findITerm A] disconnect
+      set miss [expr {abs($arrival - $aim)}]
+      puts [format "cts: %s on %s%s: %.1f ps" $name [$net getName] [expr {$through_buffer ? " through a buffer" : ""}] \
+        $arrival]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $net $through_buffer $arrival]
+      }
+    }
+  }
+
+  # keep the best try
+  lassign $best miss net through_buffer arrival
   $pin disconnect
-  if {$::env(PORT_GATE_BUFFER) eq "" || $name in $::env(PORT_GATES_UNBUFFERED)} {
-    $pin connect $net
-  } else {
-    # take back part of the level through a small buffer of the gate's own
-    set count [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] port_gate_buffer_*]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_GATE_BUFFER)] port_gate_buffer_$count]
-    set buffered [odb::dbNet_create $block port_gate_clock_$count]
-    $buffered setSigType CLOCK
+  if {$through_buffer} {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
     $pin connect $buffered
-    lassign [$gate getLocation] gate_x gate_y
-    $buffer setLocation $gate_x $gate_y
-    $buffer setPlacementStatus PLACED
+    incr count
+    set how "through [$buffer getName]"
+  } else {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffered
+    $pin connect $net
+    set how directly
   }
-  puts [format "cts: %s moved from %s to %s" $name [$leaf_net getName] [$net getName]]
+  if {$net eq $leaf_net && !$through_buffer} {
+    set move "stays on [$net getName]"
+  } else {
+    set move "moved from [$leaf_net getName] to [$net getName] $how"
+  }
+  puts [format "cts: %s %s, its %d registers at %.1f ps" $name $move [llength $registers] $arrival]
 
   # remove a leaf buffer that no longer drives anything
-  if {[llength [$leaf_net getITerms]] == 1} {
+  if {$net ne $leaf_net && [llength [$leaf_net getITerms]] == 1} {
     set driver [tree_driver $leaf_net]
     puts "cts: [$driver getName] drives nothing now and is removed"
     odb::dbInst_destroy $driver

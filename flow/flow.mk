@@ -58,12 +58,12 @@ export CTS_MAX_SKEW ?= 40
 # tree levels above the nearest leaf's own feed at which each SRAM is clocked
 export SRAM_CLOCK_LEVELS ?= 2
 
-# tree levels by which the gates of the input-port registers are moved up
-export PORT_GATE_LEVELS ?= 1
-
-# buffer between the moved gates and the tree, none if empty, and the gates that go without it
+# The gates of the input-port registers are clocked from the tree net, at most PORT_GATE_MAX_LEVELS
+# above their own and directly or through a PORT_GATE_BUFFER, that brings their registers nearest
+# PORT_GATE_LEAD ps ahead of the mean arrival at the slow corner.
+export PORT_GATE_LEAD ?= 5
+export PORT_GATE_MAX_LEVELS ?= 2
 export PORT_GATE_BUFFER ?= BUFx12f_ASAP7_75t_L
-export PORT_GATES_UNBUFFERED ?= u_intake.u_slot0_gate.u_icg u_intake.u_slot1_gate.u_icg
 
 # the gates of the input-port registers
 export PORT_GATES ?= u_win_in.u_head_gate.u_icg u_win_in.u_spare_gate.u_icg u_pix_in.u_head_gate.u_icg \
