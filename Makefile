@@ -99,6 +99,6 @@ signoff: layout-final
 	$(MAKE) signoff-own
 
 signoff-own: reset-x layout-check layout-check-final layout-report layout-report-1200 hold-selects routed-cells \
-  routed-hold-buffers release-equiv spare-check spare-check-bad base-check base-check-bad
+  routed-hold-buffers spare-check spare-check-bad base-check base-check-bad
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/final/rru.v
 	@echo "signoff-own: the project's own checks passed"

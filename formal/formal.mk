@@ -40,7 +40,8 @@ mutant-proof: $(FORMAL_DIR)/start_pairs.svh $(FORMAL_DIR)/held_pairs.svh \
 	@echo "mutant-proof: mutant 26 changes no output, and the observable mutant was caught"
 
 # Release 1.4 against release 1.3, register by register. The reference is
-# the RTL of the commit tagged v1.3.
+# the RTL of the commit tagged v1.3. Run it at the commit tagged v1.4, since
+# release 1.5 changes the intake.
 RELEASE_BASE := 89b8249
 RELEASE_DIR := build/release_equiv
 RELEASE_MODELS := $(addprefix --macro-model ,$(MACRO_MODELS))
