@@ -1054,6 +1054,217 @@ module rru_tb;
     end
     ring_hold = 1'b0;
     finish_segment();
+
+    sweep_ring_reset();
+  endtask
+
+  // ring reset of the minimum length, alone, met by a read and by a write at each cycle of the access
+  localparam int RING_RESET_CYCLES = 8;
+
+  // The domain reset acts from the third edge after the pin falls, so the sweep starts with the pin
+  // falling two cycles before the access enters, to meet its entry and the cycle that starts its request.
+  localparam int RING_SWEEP_FIRST  = -2;
+  localparam int RING_SWEEP_LAST   = RING_DELAY;
+
+  function automatic string sweep_op(bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  // Hold a decision at the port, so that the reset meets the core with an output waiting to go.
+  task automatic hold_decision();
+    int unsigned start = core_cycle;
+    dec_hold = 1'b1;
+    while (!dec_waiting) begin
+      @(posedge core_clk);
+      if (dec_seen >= n_dec || core_cycle - start > 2000) begin
+        fail($sformatf("ring reset sweep: %s has no decision left to hold during the reset", seg_name));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // The start state comes from the seed: the register values, the idle ring cycles before each access,
+  // which set the phase of the two clocks and how far the segment on the core side has got, and a
+  // frame for another node that enters at a random cycle after the access and sits somewhere in the node.
+  task automatic sweep_ring_reset();
+    // lambda of QPs that the segment's frames do not use
+    logic [11:0] read_address = REG_LAMBDA + 12'd51;
+    logic [11:0] write_address = REG_LAMBDA + 12'd50;
+    logic [31:0] read_value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] first_value;
+    logic [63:0] frame;
+    logic [63:0] other;
+    logic [63:0] check;
+    logic [63:0] back;
+    ring_result_t result;
+    int unsigned base;
+    int unsigned entry;
+    int unsigned fall;
+    int unsigned rise;
+    int unsigned other_delay;
+    int unsigned dec_before;
+    int unsigned resets = 0;
+    int unsigned lost = 0;
+    int unsigned answered = 0;
+    int unsigned first_ok = 0;
+    int unsigned first_busy = 0;
+    int unsigned writes_kept = 0;
+    int unsigned writes_dropped = 0;
+    int unsigned decisions = 0;
+    string outcome;
+    string fate;
+
+    // segment on the core side, tables written before the sweep takes the ring
+    core_reset_fall();
+    core_reset_rise(30);
+    load_segment("workload/s0");
+    wait_ring_returned(n_ring, "ring reset sweep");
+    ring_hold = 1'b1;
+    read_value = 32'(ring_pick(4096));
+    old_value = 32'(ring_pick(4096));
+    reg_write(read_address, read_value, ST_OK);
+    reg_write(write_address, old_value, ST_OK);
+    note($sformatf("ring reset sweep: %0d ring cycles low, the pin falling in cycles %0d to %0d of an access (0 entry, %0d exit), lambda %h = %h, %h = %h",
+                   RING_RESET_CYCLES, RING_SWEEP_FIRST, RING_SWEEP_LAST, RING_DELAY, read_address, read_value, write_address, old_value));
+
+    for (int op = 0; op < 2; op++) begin
+      for (int offset = RING_SWEEP_FIRST; offset <= RING_SWEEP_LAST; offset++) begin
+        bit write = op == 1;
+        bit expect_lost = offset + 3 <= RING_DELAY;
+        bit busy_allowed;
+        int unsigned idle = ring_pick(8);
+
+        new_value = 32'(ring_pick(4096));
+        if (new_value == old_value) new_value ^= 32'h1;
+        frame = write ? ring_frame(OP_WRITE, write_address, new_value, 4'd0, spare_bits())
+                      : ring_frame(OP_READ, read_address, 32'(ring_pick(4096)), 4'd0, spare_bits());
+        other = ring_frame(2'(ring_pick(4)), 12'(ring_pick(4096)), 32'(ring_pick(65536)), 4'(1 + ring_pick(15)), spare_bits());
+        other_delay = 1 + ring_pick(offset + 11 < 11 ? offset + 11 : 11);
+        hold_decision();
+
+        // plan the cycles: the access enters, the pin falls and rises, the next access follows at once
+        ring_midcycle();
+        while (ring_cycle + 1 - ring_last_sent < RING_SPACING + idle) ring_midcycle();
+        base = ring_cycle;
+        entry = offset >= 0 ? base + 1 : base + 1 - offset;
+        fall = entry + offset;
+        rise = fall + RING_RESET_CYCLES;
+        check = ring_frame(OP_READ, write ? write_address : read_address, 32'(ring_pick(4096)), 4'd0, spare_bits());
+
+        for (int unsigned cycle = base; cycle <= rise + RING_DELAY + 3; cycle++) begin
+          if (cycle != base) ring_midcycle();
+          if (ring_cycle != cycle) begin
+            fail("ring reset sweep: the sweep lost count of the ring cycles");
+            finish_bench();
+          end
+          if (cycle + 1 == entry) begin
+            ring_queue(frame, 1);
+            ring_queue(other, other_delay);
+          end
+          if (cycle == entry && ring_last_sent != entry)
+            fail($sformatf("ring reset sweep: the %s did not enter in its planned cycle", sweep_op(write)));
+          if (cycle == fall) ring_rst_n = 1'b0;
+          if (cycle == fall + 3) begin
+            dec_hold = 1'b0;
+            dec_before = dec_seen;
+          end
+
+          // nothing leaves from the third edge after the fall until the next access comes back
+          if (cycle >= fall + 3 && ring_out_valid !== 1'b0)
+            fail($sformatf("ring reset sweep: ring_out_valid is %b %0d edges after the pin %s (%s, pin fell in cycle %0d of the access)",
+                           ring_out_valid, cycle > rise ? cycle - rise : cycle - fall, cycle > rise ? "rose" : "fell",
+                           sweep_op(write), offset));
+
+          if (cycle == rise) ring_rst_n = 1'b1;
+          if (cycle == rise + 3) ring_queue(check, 1);
+          if (cycle == rise + 4) begin
+            if (ring_last_sent != rise + 4)
+              fail("ring reset sweep: the next access did not enter in the first cycle after the reset");
+            if (dec_seen == dec_before)
+              fail($sformatf("ring reset sweep: the core took no decision while the ring was in reset (%s, pin fell in cycle %0d of the access)",
+                             sweep_op(write), offset));
+            decisions += dec_seen - dec_before;
+          end
+        end
+        resets++;
+
+        // the access that met the reset: lost inside the node, else answered before the reset
+        ring_collect(result);
+        if (result.frame !== frame || result.lost != expect_lost) begin
+          fail($sformatf("ring reset sweep: the %s with the pin falling in cycle %0d of it was %s, expected %s",
+                         sweep_op(write), offset, result.lost ? "lost" : "returned", expect_lost ? "lost" : "returned"));
+        end else if (result.lost) begin
+          lost++;
+        end else if (result.back !== performed(frame, ST_OK, read_value)) begin
+          fail($sformatf("ring reset sweep: the %s answered before the reset came back as %h, expected status ok", sweep_op(write), result.back));
+        end else begin
+          answered++;
+          if (write) old_value = new_value;
+        end
+        ring_collect(result);
+        if (result.frame !== other || !result.lost && result.back !== forwarded(other))
+          fail($sformatf("ring reset sweep: frame %h for another node came back as %h", other, result.back));
+
+        // the first access after the reset is answered; busy only within the spacing of the swept one
+        busy_allowed = rise + 4 - entry < RING_SPACING;
+        outcome = "";
+        ring_collect(result);
+        if (result.frame !== check || result.lost) begin
+          fail($sformatf("ring reset sweep: the access in the first cycle after the reset was lost (%s, pin fell in cycle %0d of the access)",
+                         sweep_op(write), offset));
+        end else if (frame_status(result.back) == ST_OK) begin
+          first_ok++;
+          first_value = frame_data(result.back);
+          outcome = "ok";
+        end else if (frame_status(result.back) == ST_BUSY && busy_allowed) begin
+          first_busy++;
+          outcome = "busy";
+        end else begin
+          fail($sformatf("ring reset sweep: the access in the first cycle after the reset returned status %0d (%s, pin fell in cycle %0d of the access)",
+                         frame_status(result.back), sweep_op(write), offset));
+        end
+
+        // an access a full spacing later is never busy and reads what the first one read
+        ring_access(check, back);
+        if (frame_status(back) != ST_OK) begin
+          fail($sformatf("ring reset sweep: an access %0d cycles after the first one returned status %0d (%s, pin fell in cycle %0d of the access)",
+                         RING_SPACING, frame_status(back), sweep_op(write), offset));
+          continue;
+        end
+        if (outcome == "ok" && frame_data(back) !== first_value)
+          fail($sformatf("ring reset sweep: two reads after the reset returned %h and %h", first_value, frame_data(back)));
+        first_value = frame_data(back);
+
+        // the register keeps the old value or takes the new one
+        if (!write) begin
+          if (first_value !== read_value)
+            fail($sformatf("ring reset sweep: lambda %h reads %h after a read met the reset, expected %h", read_address, first_value, read_value));
+        end else if (first_value === new_value) begin
+          if (expect_lost) writes_kept++;
+          old_value = new_value;
+        end else if (first_value === old_value) begin
+          if (expect_lost) writes_dropped++;
+          else fail($sformatf("ring reset sweep: the write answered ok before the reset left lambda at %h, expected %h", first_value, new_value));
+        end else begin
+          fail($sformatf("ring reset sweep: lambda %h holds %h after a write met the reset, neither %h nor %h", write_address, first_value,
+                         old_value, new_value));
+        end
+        if (!expect_lost) fate = "answered";
+        else if (!write) fate = "lost";
+        else if (first_value === new_value) fate = "lost, write performed";
+        else fate = "lost, write not performed";
+        note($sformatf("ring reset sweep: %s, pin fell in cycle %0d of the access: %s, next access %s", sweep_op(write), offset, fate,
+                       outcome));
+      end
+    end
+
+    note($sformatf("ring reset sweep: %0d resets, %0d accesses lost and %0d answered before the reset; first access after it %0d ok, %0d busy; lost writes %0d performed, %0d not; %0d decisions taken during the resets",
+                   resets, lost, answered, first_ok, first_busy, writes_kept, writes_dropped, decisions));
+    if (lost == 0 || answered == 0) fail("ring reset sweep: the sweep never covered both a lost and an answered access");
+    ring_hold = 1'b0;
+    finish_segment();
   endtask
 
   // core reset started at each core cycle of a ring access
