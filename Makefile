@@ -44,8 +44,8 @@ early: layout
 place-check: layout-check
 
 # everything that CI runs
-TEST_STEPS := tools-check model-test cases-check bench-check mutant-proof classifier-proof reset-x layout equiv \
-  scan-shift early place-check hold-selects
+TEST_STEPS := tools-check model-test cases-check bench-check mutant-proof classifier-proof reset-x ring-reset-bad \
+  layout equiv scan-shift early place-check hold-selects
 
 test: $(TEST_STEPS)
 	@echo "test: all steps passed"
@@ -77,7 +77,8 @@ TEST_START := $(shell date +%s)
 # the steps that read the placed layout or the cell models wait for them
 timed-equiv timed-scan-shift timed-early timed-place-check timed-hold-selects: timed-layout
 timed-layout timed-scan-shift: timed-reset-x
-timed-reset-x timed-bench-check timed-mutant-proof timed-classifier-proof timed-model-test timed-cases-check: timed-tools-check
+timed-reset-x timed-ring-reset-bad timed-bench-check timed-mutant-proof timed-classifier-proof timed-model-test \
+  timed-cases-check: timed-tools-check
 
 # whole sign-off from a clean checkout: the layout to GDS, the command, then the project's own checks
 # (SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv)

@@ -214,3 +214,29 @@ base-check-bad:
 	@echo "base-check-bad: both damaged copies failed as they must"
 
 .PHONY: base-manifest base-check base-check-bad
+
+
+# The bench's ring_reset run on a copy of the RTL whose ring node takes the
+# core reset through the ring reset, so that it answers core reset for the
+# first access after a ring reset alone. Only the run's ring reset sweep
+# sees this, and the run must fail there first.
+RING_RESET_BAD_DIR ?= build/ring_reset_bad
+RING_RESET_BAD_ERROR := ring reset sweep: the access in the first cycle after the reset returned status 3
+
+ring-reset-bad:
+	@echo "ring-reset-bad: a ring node that answers core reset after a ring reset must fail the ring_reset run"
+	@rm -rf $(RING_RESET_BAD_DIR)
+	@mkdir -p $(RING_RESET_BAD_DIR)
+	@cp -r rtl $(RING_RESET_BAD_DIR)/
+	@sed -i 's/\.d   (core_rst_n),/.d   (core_rst_n \& ring_rst_n),/' $(RING_RESET_BAD_DIR)/rtl/rru_ring_node.sv
+	@! cmp -s rtl/rru_ring_node.sv $(RING_RESET_BAD_DIR)/rtl/rru_ring_node.sv \
+	  || { echo "ring-reset-bad: the core reset synchronizer of the ring node was not found"; exit 1; }
+	@$(MAKE) --no-print-directory sim RTL_FILES="$(addprefix $(RING_RESET_BAD_DIR)/,$(RTL_FILES))" \
+	  PLUSARGS=+test=ring_reset SIM_DIR=$(RING_RESET_BAD_DIR)/sim > $(RING_RESET_BAD_DIR)/sim.log 2>&1; \
+	  grep -E "^(first error|BENCH)" $(RING_RESET_BAD_DIR)/sim.log; \
+	  grep -q "^BENCH FAIL" $(RING_RESET_BAD_DIR)/sim.log && ! grep -q "^BENCH PASS" $(RING_RESET_BAD_DIR)/sim.log \
+	    && grep -q "^first error: $(RING_RESET_BAD_ERROR)" $(RING_RESET_BAD_DIR)/sim.log \
+	  || { echo "ring-reset-bad: FAIL the run did not fail first in the ring reset sweep (log in $(RING_RESET_BAD_DIR)/sim.log)"; exit 1; }
+	@echo "ring-reset-bad: the ring reset sweep caught the broken copy"
+
+.PHONY: ring-reset-bad
