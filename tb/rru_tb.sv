@@ -1140,8 +1140,9 @@ module rru_tb;
         if (new_value == old_value) new_value ^= 32'h1;
         frame = write ? ring_frame(OP_WRITE, write_address, new_value, 4'd0, spare_bits())
                       : ring_frame(OP_READ, read_address, 32'(ring_pick(4096)), 4'd0, spare_bits());
+        // a frame for another node enters while the access is inside the node, before the next access
         other = ring_frame(2'(ring_pick(4)), 12'(ring_pick(4096)), 32'(ring_pick(65536)), 4'(1 + ring_pick(15)), spare_bits());
-        other_delay = 1 + ring_pick(offset + 11 < 11 ? offset + 11 : 11);
+        other_delay = 1 + ring_pick(offset + RING_RESET_CYCLES + 3 < RING_DELAY - 1 ? offset + RING_RESET_CYCLES + 3 : RING_DELAY - 1);
         hold_decision();
 
         // plan the cycles: the access enters, the pin falls and rises, the next access follows at once
