@@ -227,3 +227,14 @@ cause and the fix. Slack is setup slack at the SS corner unless a column says ot
      - 77,276 (flow)
      - 12,646
      - 011_spare_cells.rst
+   * - 012 ring reset sweep in the bench's ``ring_reset`` run, and its broken copy
+     - 3cce93e
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 012_ring_reset_sweep.rst
