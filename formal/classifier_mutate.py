@@ -9,7 +9,7 @@ ASSIGN = "assign group_load[3] = delivery_valid && (delivery_word[0] || delivery
 
 # each mutant replaces one term of the member 3 load
 MUTANTS = {
-    "lane": ("delivery_lane != 2'd3", "1'b1", "mutant 105, delivery_lane != 3 stuck at 1"),
+    "lane": ("delivery_lane != 2'd3", "1'b1", "mutant 106, delivery_lane != 3 stuck at 1"),
     "word": ("delivery_word[0]", "1'b0", "delivery_word[0] stuck at 0"),
 }
 

@@ -37,7 +37,7 @@ mutant-proof: $(FORMAL_DIR)/start_pairs.svh $(FORMAL_DIR)/held_pairs.svh \
 	$(call formal_task,lemmas,lemmas of one copy by induction,PASS)
 	$(call formal_task,proof,lane 1 valid stuck at 1 against the RTL by induction,PASS)
 	$(call formal_task,observe,lane 1 valid stuck at 0 against the RTL by bounded search,FAIL)
-	@echo "mutant-proof: mutant 26 changes no output, and the observable mutant was caught"
+	@echo "mutant-proof: mutant 25 changes no output, and the observable mutant was caught"
 
 # Release 1.4 against release 1.3, register by register. The reference is
 # the RTL of the commit tagged v1.3. Run it at the commit tagged v1.4, since
@@ -81,7 +81,7 @@ release-equiv-bad: $(RELEASE_DIR)/base/files.txt
 	  || { echo "release-equiv-bad: the wrong enable was not caught"; exit 1; }
 	@echo "release-equiv-bad: the wrong enable was caught"
 
-# Classifier mutant 105, whose member 3 load ignores the lane of word 2
+# Classifier mutant 106, whose member 3 load ignores the lane of word 2
 CLASSIFIER_DIR := build/formal_classifier
 CLASSIFIER_RTL := rtl/rru_pkg.sv rtl/rru_clock_gate.sv rtl/rru_classifier.sv
 CLASSIFIER_SOURCES := $(CLASSIFIER_RTL) formal/clock_gate_model.sv formal/classifier_miter.sv \
@@ -124,7 +124,7 @@ endef
 classifier-proof: $(CLASSIFIER_DIR)/start_pairs.svh $(CLASSIFIER_DIR)/held_pairs.svh \
   $(CLASSIFIER_DIR)/lane/rru_classifier_mutant.sv $(CLASSIFIER_DIR)/word/rru_classifier_mutant.sv $(CLASSIFIER_SOURCES)
 	$(call classifier_task,cover,the cases of the proof are reached from reset,PASS)
-	$(call classifier_task,proof,mutant 105 against the RTL by induction,PASS)
-	$(call classifier_task,strict,mutant 105 changes the entry while out_valid is low,FAIL)
+	$(call classifier_task,proof,mutant 106 against the RTL by induction,PASS)
+	$(call classifier_task,strict,mutant 106 changes the entry while out_valid is low,FAIL)
 	$(call classifier_task,observe,the member 3 load without word 3 against the RTL by bounded search,FAIL)
-	@echo "classifier-proof: mutant 105 changes no output that the queue takes, and the observable mutant was caught"
+	@echo "classifier-proof: mutant 106 changes no output that the queue takes, and the observable mutant was caught"
