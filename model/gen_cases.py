@@ -803,8 +803,65 @@ def intake_s1():
     return seg
 
 
+# Rows below the release point
+
+HIDDEN_TILE = 6
+
+
+def late_banks():
+    # Tile 3 covers the top output rows of tile 6, so tile 6 owns nothing there, while the classifier
+    # still moves tile 6's release point at the end of each of those rows. Tile 6 needs more source
+    # rows after them than it has ring rows.
+    unscaled = layout(8, 6, 16,
+                      None, None, None,
+                      tile(0, 0, 7, 1, base=0),
+                      None, None,
+                      tile(0, 0, 7, 5, base=8))
+    halved = layout(8, 4, 16,
+                    None, None, None,
+                    tile(0, 0, 7, 0, base=0),
+                    None, None,
+                    tile(0, 0, 7, 3, scale=512, base=8))
+    return unscaled, halved
+
+
+def late_s0():
+    seg = Segment("late", "s0")
+    unscaled, halved = late_banks()
+    seg.write_bank(0, unscaled)
+    seg.write_bank(1, halved)
+    seg.write_lambdas(lambda_table())
+    seg.commit(0)
+
+    # Hold back tile 6's first row until every decision of the rows that tile 3 covers is out, so
+    # that its rows below the release point arrive after the release.
+    def hold_until(covered, width, qp):
+        return lambda first: seg.read(m.REG_LAMBDA + qp, wait=first + covered * width)
+
+    first = seg.frame(unscaled, 29, smooth_vectors(1101, {3: (-26, 14), HIDDEN_TILE: (34, -18)}),
+                      MovingPicture(11001, 8, 6), hold=(HIDDEN_TILE, 0, 0, hold_until(2, 8, 29)))
+    seg.commit(1, wait=first + 1)
+    seg.frame(halved, 31, smooth_vectors(1102, {3: (18, 22), HIDDEN_TILE: (-30, -12)}, spread=3),
+              MovingPicture(11002, 8, 4), hold=(HIDDEN_TILE, 0, 0, hold_until(1, 8, 31)))
+
+    # require tile 6's rows 0 and 1 to be discarded below the release point in both frames, early and late
+    def require_late_rows(result):
+        for policy in ("early", "late"):
+            flow = m.Flow(seg.tables, seg.ring_ops, seg.si, policy).run()
+            for frame in flow.frames:
+                rows = frame.rows[HIDDEN_TILE]
+                dropped = [row for row in range(rows.tile.src_h)
+                           if row <= rows.tile.last_read_row() and row not in rows.kept]
+                if dropped != [0, 1]:
+                    raise m.ModelError(f"late/s0 frame {frame.index} ({policy}): tile {HIDDEN_TILE} discards "
+                                       f"rows {dropped} below its release point, not rows [0, 1]")
+
+    seg.checks.append(require_late_rows)
+    return seg
+
+
 SEGMENTS = [basic_s0, workload_s0, frames_s0, ties_s0, predictor_s0, layouts_s0, layouts_s1, reset_pre, reset_post,
-            counts_s0, counts_cut, counts_post, release12_basic, intake_s0, intake_s1]
+            counts_s0, counts_cut, counts_post, release12_basic, intake_s0, intake_s1, late_s0]
 
 # segments that start from the tables that the segment before them left
 CHAINED = (reset_post, counts_cut, counts_post)
