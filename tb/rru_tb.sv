@@ -927,12 +927,15 @@ module rru_tb;
     play_segment("intake/s1");
   endtask
 
-  // the rate-term cases, then the median predictor's lone references after a core reset
+  // the rate-term cases, then the median predictor's lone references and the rows below a release point, each after a core reset
   task automatic run_ties();
     play_segment("ties/s0");
     core_reset_fall();
     core_reset_rise(30);
     play_segment("predictor/s0");
+    core_reset_fall();
+    core_reset_rise(30);
+    play_segment("late/s0");
   endtask
 
   task automatic run_stalls();
