@@ -1,13 +1,52 @@
 Cornwallite-RRU integration guide
 =================================
 
-``rru`` is one flat ASAP7 block of 71,470 routed cells (fill and taps aside) and seven SRAMs. ``core_clk`` runs it at
+``rru`` is one flat ASAP7 block of 71,965 routed cells (fill and taps aside) and seven SRAMs. ``core_clk`` runs it at
 941 ps in the 1.0625 GHz chip and at 833 ps in the 1.2 GHz chip, and the slower ``ring_clk`` runs
 the side of the register ring. Its outline is an L, and the notch at the north-east corner is left
 to the reference cache's SRAM column. This guide is for you as the integrator of the chip. It describes the views that you receive and what the top must give
-the block. Figures come from the whole sign-off run of the release layout (run 006, commit
-08d572b), except where a command is named beside them. Those were measured on the release layout
-with that command.
+the block. Figures of the delivered layout, release 1.5, come from its whole sign-off run (run 013,
+commit 78b9c95), except where a command is named beside them, and those were measured on that
+layout with the command. Each release section gives its own run's figures.
+
+Release 1.5
+-----------
+
+Release 1.5 repairs the side-information intake. A record of a tile that is not enabled in the
+frame's layout is now discarded wherever it arrives, at any column and also between the records of
+another tile's row. Release 1.4 discarded such records only as whole rows: a single record at a
+column other than 0 was written into the open source row, which changed the window requests and
+decisions of the tile whose row was open, and one at the open tile's last column could stop the
+frame. A decoder that sends only enabled tiles' records sees no change. Ports, pins, pin order,
+outline, LEF and the register map are release 1.4's, and both speed grades sign off on the one
+layout.
+
+The layout is new, so take its GDS, netlist, SPEF and timing models together. Its base layers are
+recorded in a new ``signoff/rru_base.manifest.gz`` (669,038 components), and a later metal-only
+change starts from this base, not from release 1.4's. The spare groups are release 1.4's, 69 groups
+of 1,314 cells within 24.1 um of every logic cell. The clock gates of the input-port registers are
+now clocked from the tree point whose timing brings their registers nearest 5 ps ahead of the
+mean arrival, so those registers lie within 16.0 ps of it (sign-off ``clocks``) and the skew at
+SS is 34.1 ps. Section Layout figures gives the arrivals and chains of this layout.
+
+The new layout and clock points move the models' arcs against release 1.4's. Of the 144 arcs that
+``make views-compare`` compares a corner, 119 moved by more than 5 ps at SS and 86 at FF, alike in
+both grades' models. The largest moves of each kind:
+
+==================  ==========================  ==========  ==========  ======
+Pin                 Arc                         1.4         1.5         Corner
+==================  ==========================  ==========  ==========  ======
+``req_ready``       setup, falling              43.92 ps    108.81 ps   SS
+``pix_tdata[0]``    hold, falling               128.79 ps   177.01 ps   SS
+``scan_out[15]``    clock to output, rising     531.17 ps   418.32 ps   SS
+``si_valid``        setup, rising               32.14 ps    1.83 ps     FF
+``pix_tdata[0]``    hold, falling               86.88 ps    116.29 ps   FF
+``scan_out[15]``    clock to output, falling    294.68 ps   241.75 ps   FF
+==================  ==========================  ==========  ==========  ======
+
+The models were checked against the routed block in both grades, 324 of 324 checks passed, with
+the largest arc difference 0.47 ps at SS and 0.30 ps at FF, and the LEF equals release 1.4's,
+and so release 1.0's, apart from its first line.
 
 Release 1.4
 -----------
@@ -501,23 +540,31 @@ strap and keep the sum within the chip's budget.
 Layout figures
 --------------
 
-The figures below change with every layout. They are those of the delivered layout, release 1.4
-(run 011), and the sections that follow refer to them.
+The figures below are those of the delivered layout, release 1.5 (run 013). They change with every
+layout, and the sections that follow refer to them. The arrivals are those of the rising edge at
+the registers, counted from the block's pin driven ideally and without derates, as ``make views``
+measures them. The sign-off counts from the pin driven by the constraints' ``BUFx2`` cell, which
+adds that cell's delay, and gives the port registers' distance from its own mean.
 
-=========================================  ==========================================
-Figure                                     Delivered layout
-=========================================  ==========================================
-``core_clk`` mean arrival at SS            257.0 ps
-``core_clk`` mean arrival at FF            not recorded
-port registers from the mean arrival       within 32.1 ps
-core chains 0 to 15                        1,114 or 1,115 flops
-core chains that invert the bit            those of 1,115 flops
-ring chain 16                              850 flops, keeps the bit
-=========================================  ==========================================
+================================================  ============================  ============================
+Figure                                            SS                            FF
+================================================  ============================  ============================
+``core_clk`` arrival: earliest, mean, latest      228.2, 249.4, 262.4 ps        139.2, 152.5, 163.7 ps
+``ring_clk`` arrival: earliest, mean, latest      114.1, 115.7, 117.2 ps        72.8, 74.1, 77.0 ps
+``core_clk`` mean arrival, sign-off's count       257.5 ps                      156.3 ps
+port registers from the mean, sign-off's count    within 16.0 ps                within 10.6 ps
+================================================  ============================  ============================
 
-The arrivals are counted as the sign-off counts them, from the clock pin driven by the constraints'
-``BUFx2`` cell. For a new layout, the sign-off's ``clocks`` check gives the mean arrival at each
-corner and the port registers' distance from it, and ``python3 scripts/scan_chains.py
+=======  ================================================  ====================  ==================
+Chains   Flops                                             Shift cycles          Polarity
+=======  ================================================  ====================  ==================
+0 to 15  1,115 in chains 1, 2, 5, 6, 9, 10, 13 and 14,     one more than flops   the chains of
+         1,114 in the others                                                     1,115 flops invert
+16       850                                               851                   keeps the bit
+=======  ================================================  ====================  ==================
+
+For another layout, ``make views`` prints the arrivals, the sign-off's ``clocks`` check gives its
+mean and the port registers' distance from it, and ``python3 scripts/scan_chains.py
 build/rru/final/rru.v`` gives each chain's flops, shift cycles and polarity.
 
 Clocks
@@ -766,9 +813,10 @@ Estimates and open items
 
 Every port is registered at the block's edge (Cornwallite-RRU interface), so no port arc passes
 through an SRAM and the models do not rest on the SRAMs' views. The SRAMs have typical timing only,
-and the figures that rest on them are estimates: the internal setup slack of +27.0 ps at SS and
-hold slack of +8.0 ps at FF, the power of 63.7 mW at the typical corner, and the IR drop of 0.76%.
-DRC ran on sampled windows of the die's 570 (run 006 gives the draws).
+and the figures of release 1.5 that rest on them are estimates: the internal setup slack of
++111.0 ps at 941 ps and +18.2 ps at 833 ps (SS), the hold slack of +8.4 ps at FF, the power of
+55.89 mW and 60.09 mW at the typical corner, and the IR drop of 0.74% and 0.84% (run 013). DRC ran
+on sampled windows of the die's 570 (run 013 gives the draws).
 
-The known weaknesses of release 1.0 are listed in the README, section Open items. The one that
-touches the integrator is the IR figure, which assumes every strap held at the rail.
+The known weaknesses of the delivered release are listed in the README, section Open items. The one
+that touches the integrator is the IR figure, which assumes every strap held at the rail.
