@@ -238,3 +238,36 @@ cause and the fix. Slack is setup slack at the SS corner unless a column says ot
      - n/a
      - n/a
      - 012_ring_reset_sweep.rst
+   * - 013 release 1.5, first layout of the repaired intake with release 1.4's flow
+     - abc18ce
+     - GDS; skew 61.9 ps at SS and 41.7 ps at FF, slot 0 registers 49.4 ps ahead of the mean
+     - +20.5 (833 ps)
+     - 0
+     - +8.0
+     - 0
+     - n/a
+     - 72,462 (layout report)
+     - n/a
+     - 013_intake_release.rst
+   * - 013 port gates clocked by arrival, aim 10 ps
+     - abc18ce with the trial flow
+     - GDS; skew 40.8 ps at SS, window registers 19 ps ahead of the mean
+     - +20.2 (833 ps)
+     - 0
+     - +7.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 013_intake_release.rst
+   * - 013 release 1.5, port gates aimed 5 ps ahead, ``late/s0``
+     - 78b9c95
+     - GDS, SIGNOFF PASS ``rru`` and ``rru_1200``, own checks passed
+     - +18.2 (833 ps), +111.0 (941 ps)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 71,965 (routed, fill and taps aside)
+     - 12,698
+     - 013_intake_release.rst
