@@ -740,11 +740,12 @@ class Flow:
             keep = rows.release_point <= row <= tile.last_read_row()
             if keep:
                 if rows.offset is None:
+                    # the first kept row takes the lowest free pair's first ring row
                     pairs = [r for r in range(RING_ROWS)
                              if self.ring_row_free(rows, r) and self.ring_row_free(rows, (r + 1) % RING_ROWS)]
                     if not pairs:
                         return False
-                    rows.offset = pairs[0]
+                    rows.offset = (pairs[0] - row) % RING_ROWS
                 ring_row = (rows.offset + row) % RING_ROWS
                 if not self.ring_row_free(rows, ring_row):
                     return False

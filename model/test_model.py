@@ -247,6 +247,22 @@ class Segments(unittest.TestCase):
         with self.assertRaises(m.ModelError):
             self.run_segment(self.rows, ring)
 
+    def test_first_kept_row_takes_the_free_pair(self):
+        # Row 0 lies below the release point, so row 1 is the first kept row. With every ring row
+        # free it is written to ring row 0, and the tile's offset is (0 - 1) mod 4 = 3.
+        records = [m.frame_start_record(30)] + [word for row in self.rows for word in row]
+        flow = m.Flow(m.Tables(), self.ring, [(len(self.ring), word) for word in records], "late")
+        while flow.ring_step():
+            pass
+        self.assertTrue(flow.intake_step())
+        rows = flow.frames[0].rows[0]
+        rows.release_point = 1
+        for _ in range(3):
+            self.assertTrue(flow.intake_step())
+        self.assertEqual(rows.kept, {1})
+        self.assertEqual(rows.held, {0: 1})
+        self.assertEqual(rows.offset, 3)
+
 
 class FrameCounts(unittest.TestCase):
     """Register 0x003 of release 1.1."""
