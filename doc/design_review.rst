@@ -62,8 +62,8 @@ Plan review
        the upper tiles' columns. The lower tile's first rows overwrite ring rows that the upper
        tile's last output rows still read.
      - serious
-     - The four ring rows of a range are a pool. A tile's first row takes a free pair of ring rows,
-       and the classifier adds the tile's recorded offset.
+     - The four ring rows of a range are a pool. A tile's first kept row takes a free pair of ring
+       rows, and the classifier adds the tile's recorded offset.
      - bench run ``layouts``
    * - 7
      - In a row of R R, 56 passed, R R, the third refined macroblock enters a 16-entry queue only 60
@@ -149,8 +149,8 @@ These cases were found by reading the plan and the requirements a second time.
      - A new frame's tile has a range that partly overlaps two older tiles. Continuing either pool
        overwrites the other tile's live ring row.
      - serious
-     - A tile's first row waits for a pair of ring rows that no overlapping tile holds, in either
-       frame, and every later row waits until its ring row is free in every overlapping tile.
+     - A tile's first kept row waits for a pair of ring rows that no overlapping tile holds, in
+       either frame, and every later row waits until its ring row is free in every overlapping tile.
      - bench run ``layouts``
    * - 17
      - The reset synchronizer's asynchronous clear reaches the data input of synchronous-reset flops

@@ -183,8 +183,9 @@ every range must end within column 255. Tiles stacked in one column may share a 
 Ring row allocation follows these rules. Each tile of each frame keeps a ring offset, a count of rows
 received, a release point and a mask of the ring rows it holds.
 
-1. The first row of a tile waits until a pair of ring rows r and r + 1 (mod 4) is held by no other tile
-   whose range overlaps its own, in either frame. It takes the lowest-numbered such r as its offset.
+1. The first kept row k of a tile (its first row that rule 3 does not discard) waits until a pair of
+   ring rows r and r + 1 (mod 4) is held by no other tile whose range overlaps its own, in either
+   frame. It is written to the lowest-numbered such r, so the tile's offset is (r - k) mod 4.
    A tile that follows another in the same range therefore continues its pool, and a tile whose range
    only partly overlaps older ones waits until the classifier has passed them.
 2. Source row n of the tile is written to ring row (offset + n) mod 4. Before its first record is
